@@ -1,0 +1,210 @@
+che plan
+========
+
+``che`` is one uplink channel estimator bank of the WCDMA small-cell baseband chip. It serves one receive antenna
+and 112 users a slot. Half-chip samples arrive from the antenna front end on the west edge, each user's DPCCH is
+despread at 16 half-chip delays when a slot of that user is complete, and the resulting multipath taps leave on
+the east edge for the chip equalizers. The chip has two banks. Ports, registers and formats are in
+``doc/interface.rst``; the findings of the plan review and how each is covered are in ``doc/design_review.rst``.
+
+Function
+--------
+
+Notation: chip i of a user counts from the start of the user's frame (0 to 38,399). Bit value 0 stands for +1 and
+1 for -1. All arithmetic is two's complement and exact unless a saturation or shift is stated.
+
+Long code
+~~~~~~~~~
+
+The uplink long scrambling code of the 3GPP spreading and modulation specification (TS 25.213, section on uplink
+scrambling codes) is built from two 25-bit m-sequences:
+
+- x: x(i+25) = x(i+3) + x(i) mod 2, started with x(0..23) = n(0..23) (bit k of the scrambling code number n) and
+  x(24) = 1;
+- y: y(i+25) = y(i+3) + y(i+2) + y(i+1) + y(i) mod 2, started with y(0..24) = 1.
+
+z1(i) = x(i) + y(i) mod 2. The second sequence is the first shifted by 16,777,232 chips, which the generator takes
+from the masks z2(i) = x(i+4) + x(i+7) + x(i+18) + y(i+4) + y(i+6) + y(i+17) mod 2 (the model checks the masks
+against the shift). The complex code is C(i) = c1(i) (1 + j (-1)^i c2(2 floor(i/2))), so as bits the I part is
+z1(i) and the Q part is z1(i) + (i mod 2) + z2(2 floor(i/2)) mod 2. The code restarts at every frame.
+
+The generator holds X and Y, the 25 next values of each sequence (bit k of X is x(i+k)), and advances them four
+chips a cycle. A slot jump multiplies each by the constant 25 x 25 matrix over GF(2) that advances a sequence by
+2,560 chips; the matrices are computed by constant functions in ``che_pkg``.
+
+Despreading
+~~~~~~~~~~~
+
+User u has timing offset tau (half-chips, from word B). Delay d (0 to 15) of chip k (0 to 2,559) of user slot s uses
+the sample at half-chip tau + 5120 s + 2k + d after the start of the antenna frame that starts the user's frame,
+counted on through the following frame. With the sample x = xI + j xQ (4-bit each) and the code C(2560 s + k) with
+parts cI and cQ of value +-1, the chip product is
+
+  p = x conj(C) = (xI cI + xQ cQ) + j (xQ cI - xI cQ).
+
+Symbol m (0 to 9) of delay d is
+
+  y(d, m) = -j * sum over k = 256m .. 256m+255 of p(d, k),
+
+that is yI = sum of the Q parts and yQ = -(sum of the I parts). The -j takes the DPCCH off the Q branch. Each part
+of y lies in [-4096, 4096] and is held in 14 bits.
+
+Combiner
+~~~~~~~~
+
+The DPCCH slot formats (TS 25.211, uplink DPCCH fields) fix which of the ten symbols are pilot (P), TFCI (T),
+FBI (F) and TPC (C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - Npilot, NTFCI, NFBI, NTPC
+     - symbols 0 to 9
+   * - 0
+     - 6, 2, 0, 2
+     - P P P P P P T T C C
+   * - 1
+     - 8, 0, 0, 2
+     - P P P P P P P P C C
+   * - 2
+     - 5, 2, 1, 2
+     - P P P P P T T F C C
+   * - 3
+     - 7, 0, 1, 2
+     - P P P P P P P F C C
+
+The pilot bits of slot s come from ``PILOT[s]`` (bit 8f+m for format f and pilot symbol m), so software loads the
+pilot patterns of the specification. With a(m) = +1 for pilot bit 0 and -1 for 1:
+
+- pilot estimate P(d) = sum over pilot symbols m of a(m) y(d, m), 17 bits a part;
+- for each TFCI and TPC symbol m, in slot order, the decision variable
+  u(m) = sum over d of (PI(d) yI(d, m) + PQ(d) yQ(d, m)) in full precision, and the decision b(m) = +1 if
+  u(m) >= 0, else -1 (FBI symbols are left out);
+- refined estimate H(d) = P(d) + sum over TFCI and TPC symbols m of b(m) y(d, m), each part saturated to
+  [-32768, 32767].
+
+All decisions use the pilot estimate P, not a partly refined one.
+
+Wiener filter
+~~~~~~~~~~~~~
+
+The tap history keeps H of the user's last three processed slots. With G0 = H of the current slot and Gj (j = 1 to
+3) the history of slot s-j, taken as zero when j is greater than the history count h of the restore, and the four
+weights w0..w3 of the user's Doppler set (12-bit, weight 1.0 = 1024):
+
+  T(d) = sum over j of wj Gj(d), per part, 30 bits;
+
+  t(d) = saturate to 12 bits of (T(d) >> (10 + TAP_SHIFT)), with an arithmetic (floor) shift.
+
+Noise floor
+~~~~~~~~~~~
+
+With the magnitude M(d) = |tI(d)| + |tQ(d)|, the floor is F = (sum over d of M(d)) * NOISE_SCALE >> 8, so
+``NOISE_SCALE`` = 16 puts the floor at the mean magnitude. A tap with M(d) < F is sent as zero with its kept bit
+clear; the others are sent as they are with the kept bit set.
+
+Scheduling
+----------
+
+Frame position. The sample buffer counts the words of the antenna frame, p = 0 to 9,599, kept as the slot index
+k = floor(p / 640) and the phase q = p mod 640. A marked word sets p to 0. Every word is written into the sample
+ring at the next ring address (0 to 1,535, modulo), whatever p is.
+
+Completion. User slot s starts at word W0 = floor(tau/8) + 640 s and the array reads words W0 to W0+642 (the last
+delay, the alignment a = tau mod 8 and the four-chip step need three words past the slot). The slot is complete
+when the word at frame position E = W0 + 642 (mod 9,600) has been written. The user table holds, for each user,
+enable, e = E0 mod 640 and f = floor(E0 / 640), with E0 = (floor(tau/8) + 642) mod 9,600, computed when
+``CTX_B_LO`` is written. When a word is written at phase q, every enabled user with e = q completes; its slot number
+is s = (k - f) mod 15. A completion is counted as incomplete and dropped when fewer than 643 words have been
+written since the last marked word that set the frame position.
+
+Pending and dispatch. Completed users wait in a 128-bit pending set. The picker takes the first pending user at or
+after the one last dispatched (round robin). A user that completes again while pending has its older slot dropped
+and counted in ``DROP_COUNT``. At dispatch the slot number and the ring address of W0 are recomputed from the user's
+e and f and the current position: the slot ended (q - e) mod 640 words before the newest word, which no waiting slot
+outlives, because a later completion of the same user replaces it.
+
+Restore. The context unit reads word B and word A of the dispatched user. If the valid flag is set and the tag equals
+s, the state is word A's and the history count h is word A's. Otherwise the state is rebuilt: X from n and Y all
+ones, advanced by s slot jumps (one a cycle), and h = 0. The restore of the next user runs during the current user's
+pass into a shadow register, so it adds nothing to the array hold.
+
+Save. After the pass the generator holds the state at the first chip of slot s+1. The context unit writes word A with
+tag (s+1) mod 15, history count min(h+1, 3) and that state; after slot 14 it writes the frame-start state (X from n,
+Y all ones) with tag 0, since the code restarts every frame. The valid flag is set unless word B of the user was
+written since the restore.
+
+History. The refined estimates H of slot s are written into ring entry s mod 3 of the tap history after the history
+of the three past slots has been read for the filter. Since a frame has 15 slots, s mod 3 runs on across frames.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - unit
+     - clock
+     - function
+   * - ``che_sample_in``
+     - ``clk_sample``
+     - port registers, packer, frame-strobe phase check, write side of the crossing FIFO
+   * - ``che_async_fifo``
+     - both
+     - eight 65-bit words (64 sample bits and the frame mark), Gray pointers through ``che_sync``
+   * - ``che_sample_buffer``
+     - ``clk``
+     - frame position, ring writes into three 512x64 SRAMs, read port for the array
+   * - ``che_scheduler``
+     - ``clk``
+     - user table, completion match, pending set, picker, drop checks, dispatch
+   * - ``che_context``
+     - ``clk``
+     - 256x64 context SRAM, valid flags, restore, rebuild jumps, save, AXI access
+   * - ``che_longcode``
+     - ``clk``
+     - X and Y registers, four chips of code a cycle
+   * - ``che_corr_array``
+     - ``clk``
+     - sample read sequence, window and alignment, code registers, 16 lanes
+   * - ``che_corr_lane``
+     - ``clk``
+     - four chip products, adder tree, symbol accumulator
+   * - ``che_combiner``
+     - ``clk``
+     - pilot estimates, decisions, refinement
+   * - ``che_postproc``
+     - ``clk``
+     - tap history (six 512x64 SRAMs), Wiener filter, noise floor, thresholding
+   * - ``che_tap_out``
+     - ``clk``
+     - packet formatting, output FIFO, east port registers
+   * - ``che_regs``
+     - ``clk``
+     - AXI4-Lite slave, registers, counters, ``irq``
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_sample_buffer/u_sram0`` to ``u_sram2``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - sample ring word w at SRAM floor(w/512), row w mod 512
+   * - ``u_context/u_sram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - word A of user u at 2u, word B at 2u+1
+   * - ``u_postproc/u_hist0`` to ``u_hist5``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ring entry r in ``u_hist(2r)`` (delays 0 to 7) and ``u_hist(2r+1)`` (delays 8 to 15); user u at rows 4u to
+       4u+3, row 4u+i holding delay 2i (or 8+2i) in ``[31:0]`` and the next delay in ``[63:32]``, each as
+       H Q in ``[31:16]`` and H I in ``[15:0]``
+
+Every SRAM read port feeds a register with no logic in between. The wrappers tie the BIST inputs off and ``A_DLY``
+high.
