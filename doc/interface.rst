@@ -156,7 +156,7 @@ Header beat (beat 0):
    * - ``[31:19]``
      - zero
    * - ``[47:32]``
-     - noise floor F, saturated to 16 bits
+     - noise floor F, unsigned (at most 65,280)
    * - ``[63:48]``
      - zero
 
