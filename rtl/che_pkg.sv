@@ -4,6 +4,7 @@ package che_pkg;
   // ARRAY
   localparam int CHIPS_PER_CYCLE = 4;
   localparam int NUM_DELAYS = 16;
+  localparam int DELAY_BITS = 4;
   localparam int NUM_USERS = 128;
   localparam int USER_BITS = 7;
   localparam int SYMBOLS_PER_SLOT = 10;
@@ -23,6 +24,7 @@ package che_pkg;
 
   // WIDTHS
   localparam int SAMPLE_BITS = 4;
+  localparam int SAMPLE_SUM_BITS = SAMPLE_BITS + 1;
   localparam int SYMBOL_BITS = 14;
   localparam int PILOT_BITS = 17;
   localparam int ESTIMATE_BITS = 16;
