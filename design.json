@@ -73,7 +73,8 @@
       "+test=overload",
       "+test=backpressure",
       "+test=wordb",
-      "+test=frame"
+      "+test=frame",
+      "+test=history"
     ]
   },
   "spec": "doc/plan.rst",

@@ -91,7 +91,10 @@ Ports
      - scan chains 0 to 6 on ``clk``, chain 7 on ``clk_sample``; outputs are tied low in the RTL and are connected
        when the chains are stitched after placement
 
-Every input except the clocks is registered at its pin, and every output comes from a register.
+Every output comes from a register. Every input except the clocks and ``tap_ready`` lands in a register at its
+pin. ``tap_ready`` drives the load enable of the tap port registers through a few gates, since registering it would
+halve the beat rate. The AXI handshake inputs (valid and ready) and ``s_axi_aresetn`` pass through gates into
+registers that load only on AXI edges, because the slave must drop a valid on the edge of its handshake.
 
 Sample stream
 -------------
@@ -372,7 +375,8 @@ Rules where requests meet
   performed. Clearing enable also drops a slot of that user that waits for the array (not counted). A timing offset
   of 76,800 or more completes with SLVERR and writes nothing.
 - Sample SRAMs. The array reads one sample word a cycle and has priority on the sample SRAM it reads. A sample word
-  to be written into that SRAM waits in the crossing FIFO; a word for another sample SRAM is written at once.
+  to be written into that SRAM waits in the sample buffer's holding register and the words behind it in the
+  crossing FIFO; a word for another sample SRAM is written at once.
 - Tap output. When the output FIFO has no room for a packet, the post-processor holds, then the combiner and the
   array after the slot in flight, and completed slots wait in the scheduler. A user whose next slot completes while
   one still waits has the older one dropped and counted in ``DROP_COUNT``.
@@ -394,7 +398,9 @@ Each reset alone has this effect, and no port accepts a transfer while the logic
        stays alive: it samples the core reset through a two-stage synchronizer, and while it sees the reset,
        ``awready``, ``wready`` and ``arready`` are low. A transfer it had accepted completes; if the sampled core
        reset is asserted at any time while that access is pending in the core, nothing is written and the response
-       is SLVERR (reads return zero). After release the sample buffer waits for the next marked word.
+       is SLVERR (reads return zero). A write of which only AW or only W had been taken when the slave sees the
+       reset is aborted the same way, even if its other half arrives after the release. After release the sample
+       buffer waits for the next marked word.
    * - ``rst_sample_n``
      - Clears the sample port registers and the packer, and the crossing FIFO on both sides. The core keeps its
        registers and contexts; it loses its frame position, drops the slots waiting for the array (counted as

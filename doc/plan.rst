@@ -117,7 +117,9 @@ when the word at frame position E = W0 + 642 (mod 9,600) has been written. The u
 enable, e = E0 mod 640 and f = floor(E0 / 640), with E0 = (floor(tau/8) + 642) mod 9,600, computed when
 ``CTX_B_LO`` is written. When a word is written at phase q, every enabled user with e = q completes; its slot number
 is s = (k - f) mod 15. A completion is counted as incomplete and dropped when fewer than 643 words have been
-written since the last marked word that set the frame position.
+written since the last marked word that set the frame position. Only the first marked word after a loss of
+position, or one that restarts the position, sets it; a marked word that arrives where the frame position expects
+word 0 keeps the count running, so slot 14 of a user whose frame straddles the antenna frame is not dropped.
 
 Pending and dispatch. Completed users wait in a 128-bit pending set. The picker takes the first pending user at or
 after the one last dispatched (round robin). A user that completes again while pending has its older slot dropped
@@ -128,15 +130,18 @@ outlives, because a later completion of the same user replaces it.
 Restore. The context unit reads word B and word A of the dispatched user. If the valid flag is set and the tag equals
 s, the state is word A's and the history count h is word A's. Otherwise the state is rebuilt: X from n and Y all
 ones, advanced by s slot jumps (one a cycle), and h = 0. The restore of the next user runs during the current user's
-pass into a shadow register, so it adds nothing to the array hold.
+pass into a shadow register, so it adds nothing to the array hold. A user whose next slot is dispatched before the save of its previous slot
+(possible only when slots wait close to a whole slot) finds word A not yet written and rebuilds with history 0.
 
 Save. After the pass the generator holds the state at the first chip of slot s+1. The context unit writes word A with
 tag (s+1) mod 15, history count min(h+1, 3) and that state; after slot 14 it writes the frame-start state (X from n,
 Y all ones) with tag 0, since the code restarts every frame. The valid flag is set unless word B of the user was
 written since the restore.
 
-History. The refined estimates H of slot s are written into ring entry s mod 3 of the tap history after the history
-of the three past slots has been read for the filter. Since a frame has 15 slots, s mod 3 runs on across frames.
+History. The post-processor reads a user's three past slots row by row while that user's own 16 estimates arrive
+from the combiner, and writes H of slot s into ring entry s mod 3 right after the row of that entry has been read.
+Since a frame has 15 slots, s mod 3 runs on across frames. No pass reads the history of another, so the next user's
+reads cannot overtake the current user's filter, and no second history buffer is needed.
 
 Units and pipeline
 ------------------
@@ -208,3 +213,80 @@ Memories
 
 Every SRAM read port feeds a register with no logic in between. The wrappers tie the BIST inputs off and ``A_DLY``
 high.
+
+Sizes
+-----
+
+The widths follow from the 4-bit samples and are held without overflow except where the plan saturates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - range
+     - bits
+   * - chip product part
+     - [-16, 16]
+     - 6
+   * - symbol part y (256 chips)
+     - [-3584, 4096]
+     - 14
+   * - pilot estimate part P (at most 8 pilots)
+     - [-32768, 32768]
+     - 17
+   * - decision variable u (16 delays, two products each)
+     - below 2^33 in magnitude
+     - 34 (36 held)
+   * - refined estimate part H
+     - saturated to [-32768, 32767]
+     - 16
+   * - filter output part T (4 weights of at most 2048)
+     - below 2^28 in magnitude
+     - 30
+   * - tap part t
+     - saturated to [-2048, 2047]
+     - 12
+   * - noise floor F
+     - [0, 65280]
+     - 16
+
+Throughput
+----------
+
+A slot lasts 2,560 chips, 666.7 us, or 78,333 core cycles. At four chips a cycle the array reads one sample word a
+cycle, and a pass reads 643 words (640 for the slot and three for the last delays and the alignment), so a user slot
+holds the array for 643 cycles. The restore of the next user runs in the shadow of the current pass, so passes follow
+each other every 643 cycles, within the limit of 2,560/4 + 20 = 660.
+
+- 78,333 / 643 = 121 user slots fit a slot; we plan 112 users, which leaves 7.6% of the array idle.
+- The last of 112 completions that fall in one word waits 111 x 643 = 71,373 cycles (0.91 slot). The slot itself,
+  the delay spread and that wait need under 2.0 slots of the 2.4 held in the ring (1,536 words).
+- A pass reads one sample SRAM for at most 512 consecutive cycles. Sample words arrive every 122.4 cycles, so at most
+  five wait, against eight FIFO entries and the sample buffer's holding register.
+- More enabled users than fit are allowed: a user whose next slot completes while the last still waits has the older
+  one dropped and counted. Long back-pressure on the tap output stalls the array between passes with the same effect.
+
+Latency
+-------
+
+From the beat that carries the last chip of an uncontended user slot to the last beat of its packet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - delay spread and word fill: the completing word ends up to 12.5 chips after the last chip on delay 0
+     - 367
+   * - port registers, FIFO crossing, holding register and SRAM write
+     - 8
+   * - completion match, pick and dispatch, restore (a rebuild adds one cycle a slot jump, at most 14)
+     - 11 (25)
+   * - array: 643 reads, lanes, last symbol, combiner decision and refinement of the last delay
+     - 714
+   * - filter, noise floor, threshold and nine output beats
+     - 38
+   * - total (limit 1,200)
+     - 1,138 (1,152)
+
+The bench measures 1,152 cycles on a rebuilt slot, which matches the table.

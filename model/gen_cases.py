@@ -23,6 +23,9 @@ P_COMPLETIONS = 6
 P_RELEASE_BEAT = 7
 P_INCOMPLETE = 8
 P_FIRST_STROBE = 9
+P_JITTER = 10
+P_GAP_START = 11
+P_GAP_BEATS = 12
 P_TEST = 16
 PARAM_SIZE = 64
 
@@ -74,10 +77,12 @@ class Run:
         self.stream = []
         self.strobes = []
         self.entries = {}
+        self.groups = {}
         self.required = set()
         self.sections = []
         self.context = []
         self.users = []
+        self.gap = (0, 0)
 
     # USERS
     def user(self, number, tau, slot_format=None, doppler=None, amplitude=1.0, paths=None, n=None):
@@ -135,9 +140,15 @@ class Run:
         return 64 + 4 * int(np.ceil(writes * 14 / CORE_CYCLES_PER_BEAT / 4))
 
     # TIMELINES
-    def timeline(self, strobe_beat, end_beat, noise=1.0):
+    def idle(self, beats):
+        """Zero beats that the bench sends itself, so they stay out of stream.hex. One stretch per run."""
+        self.gap = (len(self.stream), beats)
+        self.stream.extend([0] * beats)
+
+    def timeline(self, strobe_beat, end_beat, noise=1.0, continuing=False):
         """Antenna samples whose frame starts at strobe_beat of the stream, streamed from the end of the stream
-        so far up to end_beat."""
+        so far up to end_beat. A continuing timeline's strobe comes where the frame position already expects
+        word 0, so its words before the strobe count towards whole passes."""
         start_beat = len(self.stream)
         pre = strobe_beat - start_beat
         if pre < 0 or end_beat <= strobe_beat:
@@ -149,7 +160,7 @@ class Run:
         for index, beat in enumerate(beats):
             self.stream.append(int(beat) | ((1 << 16) if index == pre else 0))
         line = {"epoch": len(self.strobes), "strobe": strobe_beat, "end": end_beat, "half_i": half_i,
-                "half_q": half_q, "origin": 2 * pre}
+                "half_q": half_q, "origin": 2 * pre, "first_word": -(pre // WORD_CHIPS) if continuing else 0}
         self.strobes.append(strobe_beat)
         return line
 
@@ -165,13 +176,14 @@ class Run:
         return line["strobe"] + half // 2
 
     def slots_in(self, line, user):
-        """(frame, slot) of every user slot whose words all come after the strobe and inside the timeline."""
+        """(frame, slot) of every user slot whose words all come inside the timeline, after the strobe unless
+        the timeline continues the frame position."""
         words = (line["end"] - line["strobe"]) // WORD_CHIPS
         found = []
         for global_slot in range(-16, 32):
             frame, slot = divmod(global_slot, 15)
             first = self.first_word(user, frame, slot)
-            if first >= 0 and first + PASS_WORDS <= words:
+            if first >= line["first_word"] and first + PASS_WORDS <= words:
                 found.append((frame, slot))
         return found
 
@@ -205,8 +217,15 @@ class Run:
                 continue
             key = (line["epoch"], number, slot, hist)
             self.entries[key] = beats
+            self.groups[key] = self.first_word(user, frame, slot) + PASS_WORDS - 1
             if required:
                 self.required.add((line["epoch"], number, slot))
+
+    def combined(self, line, user, frame, slot):
+        """Pilot estimates, decision variables and refined estimates of one user slot."""
+        first = model.slot_first_halfchip(line["origin"], user["tau"], frame, slot)
+        yi, yq = model.despread(line["half_i"], line["half_q"], first, user["n"], slot)
+        return model.combine_detail(yi, yq, user["slot_format"], self.pilot[slot])
 
     def check_word_a(self, check, user, n, slot, hist):
         self.context.append((check, user, model.saved_word_a(n, slot, hist)))
@@ -226,13 +245,16 @@ class Run:
         for key in sorted(self.entries):
             epoch, number, slot, hist = key
             required = (epoch, number, slot) in self.required
-            word = (required << 63) | (epoch << 24) | (number << 16) | (slot << 8) | hist
+            # Slots that complete on one word share [55:32], the word after the strobe plus one
+            group = self.groups[key] + 1
+            word = (required << 63) | (group << 32) | (epoch << 24) | (number << 16) | (slot << 8) | hist
             expected_lines.append(f"{word:016x}")
             expected_header = self.entries[key][0] & ~(1 << 13) | ((hist == 0) << 13)
             expected_lines.append(f"{expected_header:016x}")
             expected_lines.extend(f"{beat:016x}" for beat in self.entries[key][1:])
 
         self.params[P_BEATS] = len(self.stream)
+        self.params[P_GAP_START], self.params[P_GAP_BEATS] = self.gap
         self.params[P_ENTRIES] = len(self.entries)
         self.params[P_SETUP_LINES] = len(setup_lines)
         self.params[P_CONTEXT_LINES] = len(self.context)
@@ -245,7 +267,9 @@ class Run:
                 (folder / name).write_text(HEADER + "\n".join(lines) + "\n")
 
         dump("params.hex", [f"{value & 0xFFFFFFFF:08x}" for value in self.params])
-        dump("stream.hex", [f"{beat:05x}" for beat in self.stream])
+        gap_start, gap_beats = self.gap
+        kept = self.stream[:gap_start] + self.stream[gap_start + gap_beats:]
+        dump("stream.hex", [f"{beat:05x}" for beat in kept])
         dump("expected.hex", expected_lines)
         dump("setup.hex", setup_lines)
         dump("context.hex", [f"{check:02x}{user:02x}{word:016x}" for check, user, word in self.context])
@@ -363,6 +387,7 @@ def run_rst_axi():
     for user in users:
         run.expect(line, user, [(0, 0)])
     run.params[P_TEST] = completion + 100
+    run.params[P_TEST + 1] = users[0]["user"]
     run.params[P_INCOMPLETE] = run.incomplete_completions(line)
     return run
 
@@ -378,17 +403,22 @@ def run_axi():
     resync = strobe + 4 * 60 + 2
     run.timeline(strobe, resync)
     run.timeline(resync, resync + 4 * 41 + 1200)
+    # A last strobe after a sample reset, then a sample reset pulse shorter than one sample clock
+    last = len(run.stream) + 120
+    run.timeline(last, last + 4 * 40)
     run.params[P_TEST] = strobe + 4 * 20 + 3
     run.params[P_TEST + 1] = strobe + 4 * 40 + 3
     run.params[P_TEST + 2] = strobe
     run.params[P_TEST + 3] = resync
     run.params[P_TEST + 4] = 41
+    run.params[P_TEST + 5] = last
     run.params[P_WATCHDOG] = 200000
     return run
 
 
 def run_phases():
     run = Run("phases", 17, tap_shift=5, noise_scale=16)
+    run.params[P_JITTER] = 1
     users = [run.user(40, 3), run.user(41, 6)]
     run.base_setup()
     strobe = run.first_strobe_beat()
@@ -514,6 +544,69 @@ def run_frame():
     run.params[P_INCOMPLETE] = run.incomplete_completions(line)
     run.check_word_a(0, 50, first["n"], 0, 1)
     run.check_word_a(0, 52, earlier["n"], 14, 1)
+
+    # The rest of the antenna frame is idle, then the next strobe comes where the frame position expects
+    # word 0. The slots around it complete 641 and 642 words after it, the first one straddling it.
+    next_strobe = strobe + WORD_CHIPS * FRAME_WORDS
+    run.idle(next_strobe - WORD_CHIPS * SLOT_WORDS - len(run.stream))
+    second = run.timeline(next_strobe, tail(next_strobe + WORD_CHIPS * 642 + 3), noise=0.5, continuing=True)
+    run.expect(second, first, [(-1, 14)])
+    run.expect(second, strong, [(-1, 14)])
+    run.expect(second, earlier, [(-1, 13)])
+    run.expect(second, short, [(-1, 0)])
+    run.params[P_TEST] = next_strobe + WORD_CHIPS * 600
+    run.check_word_a(1, 53, short["n"], 0, 0)
+    run.check_word_a(1, 52, earlier["n"], 13, 0)
+    return run
+
+
+def run_history():
+    run = Run("history", 22, tap_shift=2, noise_scale=12)
+    run.params[P_JITTER] = 1
+    # Written first, so every later word B write is to a user of another offset
+    first = run.user(89, 8 * 100 + 3, slot_format=3)
+    # Clipped samples of the opposite sign, so refined estimates saturate low
+    strong = run.user(40, 8 * 200 + 1, slot_format=1, amplitude=8.0, paths=[(0, -1.0)])
+    # Enabled but not transmitting, so its decisions rest on noise
+    silent = run.user(7, 8 * 300 + 6, slot_format=0, amplitude=0.0)
+    # Slots ending on phase 2, and on phase 639 just before them. The third of those waits for the array
+    # past the slot boundary, and then the picker wraps from 127 to 112.
+    burst = [run.user(112, 0), run.user(114, 1), run.user(125, 5)]
+    late = [run.user(122, 8 * 637 + 2), run.user(126, 8 * 637), run.user(127, 8 * 637 + 4)]
+    run.base_setup()
+    strobe = run.first_strobe_beat()
+    run.params[P_RELEASE_BEAT] = strobe - 22
+    last_completion = strobe + WORD_CHIPS * (run.first_word(burst[0], 0, 3) + PASS_WORDS - 1) + 3
+    end = tail(last_completion + int(6 * CYCLES_PER_PASS / CORE_CYCLES_PER_BEAT))
+    line = run.timeline(strobe, end, noise=0.6)
+
+    # The code number puts one decision variable just above zero, where b(m) = +1 needs the sum in full
+    # precision. Its samples do not depend on the code number, since the user sends nothing.
+    for attempt in range(4000):
+        silent["n"] = (0x2B1D3 + 7919 * attempt) & 0xFFFFFF
+        near_zero = [value for slot in range(3) for value in run.combined(line, silent, 0, slot)["u"].values()
+                     if 0 <= value < 256]
+        if near_zero:
+            break
+    else:
+        raise ValueError("history: no decision variable near zero")
+    # Setup again with the chosen code number
+    run.sections.clear()
+    run.base_setup()
+
+    lowest = min(int(min(detail["hi"].min(), detail["hq"].min()))
+                 for detail in (run.combined(line, strong, 0, slot) for slot in range(3)))
+    if lowest != -32768:
+        raise ValueError(f"history: the strong user does not saturate low ({lowest})")
+
+    for user in [first, strong, silent] + late:
+        run.expect(line, user, [(0, 0), (0, 1), (0, 2)])
+    for user in burst:
+        run.expect(line, user, [(0, 0), (0, 1), (0, 2), (0, 3)])
+    run.params[P_INCOMPLETE] = run.incomplete_completions(line)
+    run.params[P_WATCHDOG] = int(end * CORE_CYCLES_PER_BEAT) + 40000
+    run.check_word_a(0, 112, burst[0]["n"], 3, 3)
+    run.check_word_a(0, 127, late[-1]["n"], 2, 2)
     return run
 
 
@@ -529,6 +622,7 @@ RUNS = {
     "backpressure": run_backpressure,
     "wordb": run_wordb,
     "frame": run_frame,
+    "history": run_history,
 }
 
 

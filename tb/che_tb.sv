@@ -12,11 +12,16 @@ module che_tb;
   localparam int MAX_PACKETS = 2048;
   localparam int MAX_ERRORS = 40;
 
-  // A packet can leave no earlier than 643 words (78,700 core cycles) after the strobe of its timeline
-  localparam longint EPOCH_LAG_CYCLES = 78000;
+  // A packet can leave no earlier than its completion word, at least 641 words after the strobe of its
+  // timeline (642 unless the timeline continues the frame position of the one before)
+  localparam int EPOCH_LAG_BEATS = 4 * 640;
 
   // Readiness may lag the core reset by the slave's synchronizer and one AXI period
   localparam int RESET_SEEN_CYCLES = 8;
+
+  // The slave sees the core reset through two stages, so a transfer taken on an AXI edge after three low core
+  // edges is pending in the core while the reset is seen
+  localparam int RESET_SAMPLED_EDGES = 3;
 
   // PARAMETER INDICES
   localparam int P_BEATS = 0;
@@ -29,6 +34,9 @@ module che_tb;
   localparam int P_RELEASE_BEAT = 7;
   localparam int P_INCOMPLETE = 8;
   localparam int P_FIRST_STROBE = 9;
+  localparam int P_JITTER = 10;
+  localparam int P_GAP_START = 11;
+  localparam int P_GAP_BEATS = 12;
   localparam int P_TEST = 16;
 
   // REGISTER ADDRESSES
@@ -186,19 +194,38 @@ module che_tb;
   int          beat_on_pins;
   int          beats_captured;
   int          stream_beats;
-  longint      strobe_cycle [$];
+  int          strobe_beats [$];
   int          marker_beat [8];
   longint      marker_cycle [8];
   int          marker_count;
 
+  // Spacings around the nominal eight cycles, so the packer sees both even and odd gaps between beats
+  localparam int SPACING [4] = '{7, 9, 5, 11};
+
+  // Beats of an idle stretch are zero and are not in stream.hex
+  function automatic logic [16:0] stream_beat(input int beat);
+    int gap_start;
+    int gap_beats;
+    gap_start = int'(param[P_GAP_START]);
+    gap_beats = int'(param[P_GAP_BEATS]);
+    if (beat < gap_start) return stream[beat];
+    if (beat < gap_start + gap_beats) return '0;
+    return stream[beat - gap_beats];
+  endfunction
+
+  function automatic int beat_spacing();
+    if (param[P_JITTER] != 0 && beat_divider == 8) return SPACING[beat_next % 4];
+    return beat_divider;
+  endfunction
+
   always @(posedge clk_sample) begin
     logic [31:0] noise;
-    if (sample_tick >= beat_divider - 1) sample_tick <= 0;
+    if (sample_tick >= beat_spacing() - 1) sample_tick <= 0;
     else sample_tick <= sample_tick + 1;
     if (sample_tick == 0 && beat_next < stream_beats) begin
       sample_valid <= 1'b1;
-      sample_data <= stream[beat_next][15:0];
-      sample_frame <= stream[beat_next][16];
+      sample_data <= stream_beat(beat_next)[15:0];
+      sample_frame <= stream_beat(beat_next)[16];
       beat_on_pins <= beat_next;
       beat_next <= beat_next + 1;
     end else begin
@@ -214,7 +241,7 @@ module che_tb;
   always @(posedge clk_sample) begin
     if (sample_valid === 1'b1) begin
       beats_captured <= beat_on_pins + 1;
-      if (stream[beat_on_pins][16]) strobe_cycle.push_back(cycle);
+      if (stream_beat(beat_on_pins)[16]) strobe_beats.push_back(beat_on_pins);
       for (int k = 0; k < marker_count; k++) begin
         if (marker_beat[k] == beat_on_pins) marker_cycle[k] = cycle;
       end
@@ -264,6 +291,7 @@ module che_tb;
   longint      op_accept [RESULT_SLOTS];
   longint      op_issue [RESULT_SLOTS];
   bit          op_reset_seen [RESULT_SLOTS];
+  bit          op_taken_in_reset [RESULT_SLOTS];
 
   logic        m_aresetn;
   logic        m_awvalid;
@@ -403,6 +431,8 @@ module che_tb;
         id = write_pending.pop_front();
         op_resp[id % RESULT_SLOTS] = s_axi_bresp;
         op_done[id % RESULT_SLOTS] = 1'b1;
+        if (op_taken_in_reset[id % RESULT_SLOTS] && s_axi_bresp !== SLVERR)
+          fail($sformatf("write %0d taken while the slave saw the core reset: response %0d", id, s_axi_bresp));
       end
     end
     if (m_rready && s_axi_rvalid === 1'b1) begin
@@ -413,6 +443,9 @@ module che_tb;
         op_resp[id % RESULT_SLOTS] = s_axi_rresp;
         op_rdata[id % RESULT_SLOTS] = s_axi_rdata;
         op_done[id % RESULT_SLOTS] = 1'b1;
+        if (op_taken_in_reset[id % RESULT_SLOTS] && (s_axi_rresp !== SLVERR || s_axi_rdata !== 0))
+          fail($sformatf("read %0d taken while the slave saw the core reset: response %0d, data 0x%08h", id,
+                         s_axi_rresp, s_axi_rdata));
       end
     end
 
@@ -430,6 +463,7 @@ module che_tb;
       void'(write_queue.pop_front());
       write_pending.push_back(id);
       op_accept[id % RESULT_SLOTS] = axi_edges;
+      op_taken_in_reset[id % RESULT_SLOTS] = core_reset_age >= RESET_SAMPLED_EDGES;
       aw_sent = 1'b0;
       w_sent = 1'b0;
       if (write_queue.size() > 0) begin
@@ -442,6 +476,7 @@ module che_tb;
       void'(read_queue.pop_front());
       read_pending.push_back(id);
       op_accept[id % RESULT_SLOTS] = axi_edges;
+      op_taken_in_reset[id % RESULT_SLOTS] = core_reset_age >= RESET_SAMPLED_EDGES;
       m_arvalid = 1'b0;
       if (read_queue.size() > 0) ar_wait = read_queue[0].aw_delay;
     end
@@ -536,6 +571,7 @@ module che_tb;
     op_accept[id % RESULT_SLOTS] = 0;
     op_issue[id % RESULT_SLOTS] = cycle;
     op_reset_seen[id % RESULT_SLOTS] = (rst_n !== 1'b1);
+    op_taken_in_reset[id % RESULT_SLOTS] = 1'b0;
     return id;
   endfunction
 
@@ -664,6 +700,9 @@ module che_tb;
   int          packet_epoch [MAX_PACKETS];
   int          packet_hist [MAX_PACKETS];
   bit          packet_good [MAX_PACKETS];
+  int          packet_group [MAX_PACKETS];
+  int          packet_previous [MAX_PACKETS];
+  int          last_dispatched;
   int          packets_by_epoch [16];
 
   always @(posedge clk) begin
@@ -722,10 +761,10 @@ module che_tb;
     end
   endfunction
 
-  function automatic int epoch_of(input longint when);
+  function automatic int epoch_of(input int beats);
     int epoch;
     epoch = -1;
-    foreach (strobe_cycle[i]) if (when - strobe_cycle[i] >= EPOCH_LAG_CYCLES) epoch = i;
+    foreach (strobe_beats[i]) if (beats - strobe_beats[i] >= EPOCH_LAG_BEATS) epoch = i;
     return epoch;
   endfunction
 
@@ -740,14 +779,16 @@ module che_tb;
     int epoch;
     int index;
     int expected_hist;
+    int group;
     bit early;
     bit good;
     header = packet[0];
+    group = 0;
     user = int'(header[6:0]);
     slot = int'(header[10:7]);
     hist = int'(header[12:11]);
     rebuilt = int'(header[13]);
-    epoch = epoch_of(cycle);
+    epoch = epoch_of(beats_captured);
     good = 1'b1;
 
     if (packets_total < MAX_PACKETS) begin
@@ -806,6 +847,7 @@ module che_tb;
       good = 1'b0;
     end else begin
       index = expected_lookup[key];
+      group = int'(expected[index][55:32]);
       for (int b = 0; b < 9; b++) begin
         if (packet[b] !== expected[index + 1 + b]) begin
           fail($sformatf("timeline %0d user %0d slot %0d history %0d beat %0d: 0x%016h, expected 0x%016h", epoch,
@@ -820,8 +862,35 @@ module che_tb;
       slot_seen[slot_key] = 1'b1;
     end
     if (packets_total < MAX_PACKETS) packet_good[packets_total] = good;
+    check_round_robin(user, epoch, group);
     packets_total++;
     packets_since_core_reset++;
+  endfunction
+
+  // ROUND ROBIN
+  // Slots that complete on one word are pending together, so each packet of such a group names the first
+  // pending user at or after the one dispatched before it. A later packet of the same group whose user lies
+  // between those two was passed over.
+  function automatic bit cyclic_between(input int user, input int from, input int to);
+    return ((user - from) & 127) < ((to - from) & 127);
+  endfunction
+
+  function automatic void check_round_robin(input int user, input int epoch, input int group);
+    int count;
+    count = (packets_total < MAX_PACKETS) ? packets_total : MAX_PACKETS;
+    if (group != 0) begin
+      for (int i = 0; i < count; i++) begin
+        if (packet_group[i] == group && packet_epoch[i] == epoch && packet_previous[i] >= 0
+            && cyclic_between(user, packet_previous[i], packet_user[i]))
+          fail($sformatf("user %0d went after user %0d, though user %0d completed on the same word and lies between",
+                         packet_user[i], packet_previous[i], user));
+      end
+    end
+    if (packets_total < MAX_PACKETS) begin
+      packet_group[packets_total] = group;
+      packet_previous[packets_total] = last_dispatched;
+    end
+    last_dispatched = user;
   endfunction
 
   // WATCHDOG
@@ -852,7 +921,7 @@ module che_tb;
     int lines;
     for (int i = 0; i < PARAM_SIZE; i++) param[i] = '0;
     $readmemh({case_dir, "/params.hex"}, param);
-    $readmemh({case_dir, "/stream.hex"}, stream, 0, int'(param[P_BEATS]) - 1);
+    $readmemh({case_dir, "/stream.hex"}, stream, 0, int'(param[P_BEATS]) - int'(param[P_GAP_BEATS]) - 1);
     if (param[P_ENTRIES] > 0)
       $readmemh({case_dir, "/expected.hex"}, expected, 0, 10 * int'(param[P_ENTRIES]) - 1);
     if (param[P_SETUP_LINES] > 0)
@@ -918,7 +987,7 @@ module che_tb;
     r_held = '0;
     axi_outputs_before = '0;
     irq_before = 1'b0;
-    strobe_cycle.delete();
+    strobe_beats.delete();
     section_in_pass = 1'b0;
     background_reads_on = 1'b0;
     traffic_on = 1'b0;
@@ -941,6 +1010,7 @@ module che_tb;
     previous_user = -1;
     previous_slot = -1;
     previous_epoch = -1;
+    last_dispatched = -1;
     for (int e = 0; e < 16; e++) packets_by_epoch[e] = 0;
     for (int i = 0; i < RESULT_SLOTS; i++) op_done[i] = 1'b0;
     for (int u = 0; u < 128; u++) begin
@@ -1148,6 +1218,18 @@ module che_tb;
     end
   endtask
 
+  task automatic wait_required_timeline(input int epoch);
+    bit all_seen;
+    int seen_now;
+    all_seen = 1'b0;
+    while (!all_seen) begin
+      all_seen = 1'b1;
+      seen_now = packets_total;
+      foreach (slot_required[key]) if (int'(key[31:24]) == epoch && !slot_seen.exists(key)) all_seen = 1'b0;
+      if (!all_seen) wait (packets_total > seen_now);
+    end
+  endtask
+
   task automatic check_counters(input int drops, input int overflows, input int strobe_errors,
                                 input int incompletes);
     if (drops >= 0) read_expect(A_DROP_COUNT, 32'(drops), 32'hFFFF, OKAY);
@@ -1314,6 +1396,7 @@ module che_tb;
       "backpressure": test_backpressure();
       "wordb": test_wordb();
       "frame": test_frame();
+      "history": test_history();
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1459,10 +1542,11 @@ module che_tb;
     repeat (250 + $urandom_range(40)) @(posedge clk);
     if (irq !== 1'b1) fail("irq low before the core reset with an incomplete slot counted");
     assert_core_reset();
-    min_epoch = strobe_cycle.size();
+    min_epoch = strobe_beats.size();
     repeat (40) @(posedge clk);
     ctx_clear_all();
     packets_since_core_reset = 0;
+    last_dispatched = -1;
 
     // An access in the first AXI cycle after the release; a traffic transfer held at the ports goes first
     traffic_on = 1'b0;
@@ -1496,6 +1580,7 @@ module che_tb;
       fail($sformatf("word B after the core reset 0x%08h, expected 0x%08h", value, traffic_value));
     read_value(context_address(int'(param[P_TEST + 2]), 0, 1), value);
     if (value[24]) fail("word A valid after the core reset");
+    reset_at_acceptance();
     run_setup(0);
     if (beats_captured >= int'(param[P_TEST + 1])) fail("the setup after the core reset ended after the strobe");
 
@@ -1552,6 +1637,43 @@ module che_tb;
     $display("timeline 0 packets %0d of %0d", packets_by_epoch[0], users);
   endtask
 
+  // A write and a read presented on the AXI edge at which the slave first sees a core reset. Taken then, they
+  // are answered with SLVERR and write nothing; taken after the release, they are performed.
+  task automatic reset_at_acceptance();
+    int id_write;
+    int id_read;
+    longint release_edge;
+    axi_idle();
+    wait_axi_edge();
+    #(2.0 * clk_half_ns * 0.2);
+    id_write = queue_write(A_NOISE_SCALE, 32'h5A, 4'hF, 0, 0);
+    id_read = queue_read(A_ID, 0);
+    #(2.0 * clk_half_ns * 0.17);
+    rst_n = 1'b0;
+    repeat (40) @(posedge clk);
+    release_core_reset();
+    release_edge = axi_edges;
+    wait_op(id_write);
+    wait_op(id_read);
+    if (op_accept[id_write % RESULT_SLOTS] < release_edge) begin
+      read_expect(A_NOISE_SCALE, 32'h0, 32'hFF, OKAY);
+    end else begin
+      if (op_resp[id_write % RESULT_SLOTS] !== OKAY) fail("write taken after the core reset failed");
+      read_expect(A_NOISE_SCALE, 32'h5A, 32'hFF, OKAY);
+    end
+    $display("write and read at the core reset: taken %0s, responses %0d and %0d",
+             op_taken_in_reset[id_write % RESULT_SLOTS] ? "while the reset was seen" : "outside it",
+             op_resp[id_write % RESULT_SLOTS], op_resp[id_read % RESULT_SLOTS]);
+    last_dispatched = -1;
+  endtask
+
+  function automatic logic [31:0] setup_word_b(input int user);
+    logic [31:0] value;
+    value = 0;
+    void'(setup_value(0, context_address(user, 1, 0), value));
+    return value;
+  endfunction
+
   function automatic logic [31:0] setup_noise_scale();
     logic [31:0] value;
     value = 0;
@@ -1604,6 +1726,18 @@ module che_tb;
     read_value(traffic_addr, value);
     if (!(value === traffic_value || (traffic_ambiguous && value === traffic_alternative)))
       fail($sformatf("word B after the AXI reset 0x%08h, expected 0x%08h", value, traffic_value));
+
+    // A context read taken on the AXI edge before the interconnect reset finishes in the core, unanswered
+    wait_axi_edge();
+    #(2.0 * clk_half_ns * 0.2);
+    id_read = queue_read(context_address(int'(param[P_TEST + 1]), 1, 0), 0);
+    repeat (2) @(posedge clk);
+    #(2.0 * clk_half_ns * 0.2);
+    axi_reset_request = 4;
+    while (axi_reset_request > 0 || axi_reset_hold > 0 || !aresetn_history[1]) @(posedge clk);
+    if (!op_killed[id_read % RESULT_SLOTS]) fail("the context read was answered before the AXI reset");
+    read_expect(context_address(int'(param[P_TEST + 1]), 1, 0), setup_word_b(int'(param[P_TEST + 1])), 32'hFFFF_FFFF,
+                OKAY);
     wait_required();
     check_counters_and_status(0, 0, 0, expected_incomplete());
   endtask
@@ -1767,6 +1901,7 @@ module che_tb;
     int resync_beat;
     int early_beat;
     int late_beat;
+    int last_beat;
     early_beat = int'(param[P_TEST]);
     late_beat = int'(param[P_TEST + 1]);
     strobe_beat = int'(param[P_TEST + 2]);
@@ -1845,6 +1980,28 @@ module che_tb;
     read_expect(A_IRQ_STATUS, 32'h0, 32'h2, OKAY);
     write_expect(A_SLOT_COUNT, 32'h0, OKAY);
     write_expect(A_CTRL, 32'h0, OKAY);
+
+    // A sample reset pulse shorter than a sample clock, a few words after a strobe, clears both sides of the
+    // crossing FIFO, so no word of that strobe is seen again
+    last_beat = int'(param[P_TEST + 5]);
+    if (beats_captured >= last_beat - 60) fail("register checks ran past the last strobe");
+    wait_beat(last_beat - 60);
+    @(posedge clk_sample);
+    #(2.0 * sample_half_ns * 0.3);
+    rst_sample_n = 1'b0;
+    repeat (6) @(posedge clk_sample);
+    release_sample_reset(last_beat - 20);
+    wait_beat(last_beat + 6);
+    repeat (60) @(posedge clk);
+    read_expect(A_STATUS, 32'h1, 32'h1, OKAY);
+    wait_beat(last_beat + 18);
+    @(posedge clk_sample);
+    #(0.5);
+    rst_sample_n = 1'b0;
+    #(1.0);
+    rst_sample_n = 1'b1;
+    repeat (300) @(posedge clk);
+    read_expect(A_STATUS, 32'h0, 32'h1, OKAY);
   endtask
 
   // Sample reset released at each beat phase before a strobe, and a strobe off its phase
@@ -1957,12 +2114,38 @@ module che_tb;
     check_context(0);
   endtask
 
-  // Slot 14 of one frame and slot 0 of the next
-  task automatic test_frame();
+  // Four slots of users at several offsets, the picker wrapping on each burst
+  task automatic test_history();
     first_setup();
     wait_required();
     check_counters_and_status(0, 0, 0, expected_incomplete());
     check_context(0);
+  endtask
+
+  // Slot 14 of one frame and slot 0 of the next, then the next strobe of the antenna frame in its place
+  task automatic test_frame();
+    first_setup();
+    wait_required_timeline(0);
+    check_counters_and_status(0, 0, 0, expected_incomplete());
+    check_context(0);
+
+    // The idle rest of the antenna frame comes 32 times faster to save run time. RUN is 0 meanwhile, so no
+    // pass competes for the sample SRAMs and the crossing FIFO keeps up.
+    write_expect(A_CTRL, 32'h0, OKAY);
+    wait_beat(int'(param[P_GAP_START]));
+    @(posedge clk_sample);
+    sample_half_ns = 32.55 / 8.0;
+    beat_divider = 1;
+    wait_beat(int'(param[P_TEST]));
+    @(posedge clk_sample);
+    beat_divider = 8;
+    sample_half_ns = 32.55 / 2.0;
+    write_expect(A_CTRL, 32'h1, OKAY);
+
+    // A strobe where the frame position expects word 0 keeps the slot that straddles it
+    wait_required();
+    check_counters_and_status(0, 0, 0, expected_incomplete());
+    check_context(1);
   endtask
 
 endmodule
