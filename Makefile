@@ -1,0 +1,119 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+DESIGN_JSON ?= design.json
+BUILD ?= build/che
+CORNERS ?= slow fast
+
+SETUP_DIR := $(BUILD)/setup
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+design = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d.get("$(1)") or []))')
+TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES = $(call design,files)
+RTL_INCLUDES = $(call design,inc)
+RTL_DEFINES = $(call design,defines)
+CLOCK_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+export SETUP_DIR
+export OUT_DIR := $(BUILD)
+export CORNERS
+
+.PHONY: all setup synth floorplan scan pdn global_place place flow-ci check-floorplan check-shift ci clean
+
+all: place
+
+# A stage runs again only when the content of its inputs, its settings or the tools change, never on file dates,
+# since a checkout lays every file anew. $(1) stage, $(2) inputs, $(3) outputs, $(4) command.
+define stage
+	@mkdir -p $(LOGS) $(STAMPS)
+	@hash=$$( (cat $(2); echo '$(4)'; $(YOSYS) -V; $(OPENROAD) -version) 2>/dev/null | sha256sum | cut -c1-64); \
+	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ] && ls $(3) >/dev/null 2>&1; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  echo "$(1): running, log in $(LOGS)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! ( $(4) ) > $(LOGS)/$(1).log 2>&1; then tail -20 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1) $$seconds s" >> $(LOGS)/times.txt; \
+	  echo "$(1): done in $$seconds s"; \
+	  echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+# SET-UP
+SETUP_INPUTS := flow/setup.py flow/cell_lists.tsv $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl \
+  $(PLATFORM)/make_tracks.tcl $(PLATFORM)/rcx_patterns.rules $(wildcard $(PLATFORM)/lef/sg13g2_*.lef) \
+  $(wildcard $(PLATFORM)/lib/sg13g2_stdcell_*.lib) $(wildcard $(PLATFORM)/lef/RM_IHPSG13_1P_*x64_c2_bm_bist.lef) \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_*x64_c2_bm_bist_*.lib)
+
+setup:
+	$(call stage,setup,$(SETUP_INPUTS),$(SETUP_DIR)/setup.tcl,$(PYTHON) flow/setup.py --out $(SETUP_DIR))
+
+# SYNTHESIS
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(SETUP_DIR)/setup.tcl
+SYNTH_RUN = TOP="$(TOP)" RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" RTL_DEFINES="$(RTL_DEFINES)" \
+  CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS) $(YOSYS) -q -c flow/synth.tcl -l $(LOGS)/synth.yosys.log
+
+synth: setup
+	$(call stage,synth,$(SYNTH_INPUTS),$(BUILD)/1_synth.v $(BUILD)/1_synth.json,$(SYNTH_RUN))
+	@grep -E "^ +[0-9]+ .* cells$$|Chip area" $(BUILD)/1_synth.stat.txt
+
+# FLOORPLAN, SCAN, POWER GRID, PLACEMENT
+FLOW_TCL = flow/open.tcl $(SETUP_DIR)/setup.tcl $(SETUP_DIR)/tracks.tcl $(SETUP_DIR)/rc.tcl
+SDC = flow/che_func.sdc flow/che_common.sdc
+FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(BUILD)/1_synth.json flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_TCL) $(SDC)
+FLOORPLAN_RUN = IN_VERILOG=$(BUILD)/1_synth.v TOP=$(TOP) SYNTH_STATS=$(BUILD)/1_synth.json SDC_FILE=flow/che_func.sdc \
+  $(OPENROAD) -exit -no_init flow/floorplan.tcl
+SCAN_RUN = IN_ODB=$(BUILD)/2_floorplan.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/scan.tcl
+PDN_RUN = IN_ODB=$(BUILD)/3_scan.odb $(OPENROAD) -exit -no_init flow/pdn.tcl
+GPL_INPUTS = $(BUILD)/3_pdn.odb flow/global_place.tcl flow/macros.tcl flow/pins.tcl $(FLOW_TCL) $(SDC)
+GPL_RUN = IN_ODB=$(BUILD)/3_pdn.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/global_place.tcl
+DPL_INPUTS = $(BUILD)/4_gpl.odb flow/detail_place.tcl $(FLOW_TCL) $(SDC)
+DPL_RUN = IN_ODB=$(BUILD)/4_gpl.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/detail_place.tcl
+CHECK = $(OPENROAD) -python -exit flow/check_floorplan.py
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/2_floorplan.odb,$(FLOORPLAN_RUN))
+	@grep "^floorplan:" $(LOGS)/floorplan.log | head -7
+
+scan: floorplan
+	$(call stage,scan,$(BUILD)/2_floorplan.odb flow/scan.tcl $(FLOW_TCL) $(SDC),$(BUILD)/3_scan.odb,$(SCAN_RUN))
+
+pdn: scan
+	$(call stage,pdn,$(BUILD)/3_scan.odb flow/pdn.tcl $(FLOW_TCL),$(BUILD)/3_pdn.odb,$(PDN_RUN))
+
+global_place: pdn
+	$(call stage,global_place,$(GPL_INPUTS),$(BUILD)/4_gpl.odb,$(GPL_RUN))
+
+place: global_place
+	$(call stage,place,$(DPL_INPUTS),$(BUILD)/5_dpl.odb,$(DPL_RUN))
+	$(CHECK) $(BUILD)/5_dpl.odb $(SETUP_DIR)/setup.json
+
+# CI
+check-floorplan: global_place
+	$(CHECK) $(BUILD)/4_gpl.odb $(SETUP_DIR)/setup.json
+
+check-shift: global_place
+	@mkdir -p $(LOGS)
+	IN_ODB=$(BUILD)/4_gpl.odb MODE=shift SDC_FILE=flow/che_shift.sdc $(OPENROAD) -exit -no_init flow/check_mode.tcl \
+	  > $(LOGS)/check_shift.log 2>&1 || { tail -20 $(LOGS)/check_shift.log; exit 1; }
+	@grep "^check_mode:" $(LOGS)/check_shift.log
+
+flow-ci: check-floorplan check-shift
+
+# The checks of every landing: the model's tests, the bench with its mutants, the flow through global placement and
+# the early sign-off on its database.
+ci: flow-ci
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+	signoff run signoff/che.toml --only lock,design,bench,mutants,goals --out build/signoff/ci-function -j 8
+	signoff run signoff/che.toml --early $(BUILD)/4_gpl.odb -j 8
+
+clean:
+	rm -rf $(BUILD)
