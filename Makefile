@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
 DESIGN_JSON ?= design.json
@@ -95,6 +96,13 @@ global_place: pdn
 place: global_place
 	$(call stage,place,$(DPL_INPUTS),$(BUILD)/5_dpl.odb,$(DPL_RUN))
 	$(CHECK) $(BUILD)/5_dpl.odb $(SETUP_DIR)/setup.json
+
+# LAYOUT PICTURE
+# runs/placed.png is committed; it is made from the placed database by these two scripts.
+picture: place
+	IN_ODB=$(BUILD)/5_dpl.odb OUT_BOXES=$(BUILD)/placed_boxes.txt $(OPENROAD) -exit -no_init flow/picture.tcl \
+	  > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	IN_BOXES=$(BUILD)/placed_boxes.txt OUT_PNG=runs/placed.png $(PYTHON_EXE) flow/picture.py
 
 # CI
 check-floorplan: global_place

@@ -76,7 +76,8 @@ column names the bench run (``+test=NAME`` of ``tb/che_tb.sv``) or the flow step
      - The next user's history read (about cycle 665) overwrites the current user's filter inputs while its filter
        runs to cycle 760.
      - minor
-     - A second history buffer in ``che_postproc``.
+     - ``che_postproc`` reads a user's history row by row only while that user's own estimates arrive, after its
+       pass, so no read of a next user can overtake; this replaces the second history buffer of the first plan.
      - Back-to-back users in run ``workload``.
    * - 10
      - Saving the literal state after slot 14 despreads slot 0 with chips from 38,400 on.
