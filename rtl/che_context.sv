@@ -121,6 +121,7 @@ module che_context
   record_t record_q [2];
   record_t record_now [2];
   record_t record_new;
+  logic    record_push_q;    // job taken in the last cycle
 
   logic                  save_pending_q;
   logic [USER_BITS-1:0]  save_user_q;
@@ -181,14 +182,25 @@ module che_context
   end
 
   // VALID FLAGS
+  // A flag is written in the cycle after its save or word B write is issued, from registers, because the
+  // 128 flags spread wide. Neither reader can see the late cycle: a restore's flag read follows a cycle
+  // with no issue, and a register read samples the flag in the cycle after its own issue.
   logic [NUM_USERS-1:0] valid_q;
+  logic                 flag_write_q;
+  logic [USER_BITS-1:0] flag_user_q;
+  logic                 flag_value_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      flag_write_q <= 1'b0;
+      flag_user_q <= '0;
+      flag_value_q <= 1'b0;
       valid_q <= '0;
     end else begin
-      if (save_issue) valid_q[save_user_q] <= save_keep_valid_q;
-      if (change_issue) valid_q[access_user_q] <= 1'b0;
+      flag_write_q <= save_issue || change_issue;
+      flag_user_q <= save_issue ? save_user_q : access_user_q;
+      flag_value_q <= save_issue && save_keep_valid_q;
+      if (flag_write_q) valid_q[flag_user_q] <= flag_value_q;
     end
   end
 
@@ -286,7 +298,9 @@ module che_context
   assign job_rebuilt = shadow_rebuilt_q;
 
   // RECORDS OF PASSES IN FLIGHT
-  // Entry 0 is the oldest pass.
+  // Entry 0 is the oldest pass. A record is pushed in the cycle after its job is taken, since the array's
+  // ready arrives late. The shadow still holds that job then, because a new dispatch loads it at the end of
+  // that cycle at the earliest.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       record_now[r] = record_q[r];
@@ -302,10 +316,12 @@ module che_context
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      record_push_q <= 1'b0;
       record_q[0] <= '0;
       record_q[1] <= '0;
     end else begin
-      case ({job_take, save_valid})
+      record_push_q <= job_take;
+      case ({record_push_q, save_valid})
         2'b01: begin
           record_q[0] <= record_now[1];
           record_q[1] <= '0;
@@ -364,8 +380,9 @@ module che_context
   end
 
   // REGISTER ACCESS SEQUENCE
-  // A read returns two cycles after it reaches the SRAM. The valid flag is sampled when the read is
-  // issued, so it belongs to the same word A as the data.
+  // A read returns two cycles after it reaches the SRAM. The valid flag is sampled in the cycle after the
+  // read is issued, when every flag write issued before the read has landed and none issued after it has,
+  // so it belongs to the same word A as the data.
   logic       reply_q;
   logic       reply_error_q;
   logic [2:0] read_stage_q;
@@ -406,8 +423,8 @@ module che_context
       if (access_issue) begin
         read_half_q <= access_half_q;
         read_word_q <= access_word_q;
-        read_flag_q <= valid_q[access_user_q];
       end
+      if (read_stage_q[0]) read_flag_q <= valid_q[access_user_q];
     end
   end
 
@@ -419,35 +436,23 @@ module che_context
   assign ctx_rdata = !read_stage_q[2] ? 32'd0 : read_half_q ? read_word[63:32] : read_word[31:0];
 
   // SCHEDULER TABLE
-  logic                 table_we_q;
-  logic [USER_BITS-1:0] table_user_q;
-  logic                 table_enable_q;
-  logic [16:0]          table_tau_q;
+  // The access registers hold the written word until the next request, which waits for this write's reply,
+  // so they drive the table update directly and only the strobe is registered.
+  logic table_we_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_we_q <= 1'b0;
-      table_user_q <= '0;
-      table_enable_q <= 1'b0;
-      table_tau_q <= '0;
-    end else begin
-      table_we_q <= change_issue && access_word_q == WORD_B && access_half_q == 1'b0;
-      if (change_issue) begin
-        table_user_q <= access_user_q;
-        table_enable_q <= access_wdata_q[0];
-        table_tau_q <= access_wdata_q[24:8];
-      end
-    end
+    if (!rst_n) table_we_q <= 1'b0;
+    else table_we_q <= change_issue && access_word_q == WORD_B && access_half_q == 1'b0;
   end
 
   assign table_we = table_we_q;
-  assign table_user = table_user_q;
-  assign table_enable = table_enable_q;
-  assign table_tau = table_tau_q;
+  assign table_user = access_user_q;
+  assign table_enable = access_wdata_q[0];
+  assign table_tau = access_wdata_q[24:8];
 
   // CHECKS
   save_has_record: assert property (@(posedge clk) !save_valid || record_q[0].valid);
-  record_room: assert property (@(posedge clk) !job_take || !(record_q[1].valid && !save_valid));
+  record_room: assert property (@(posedge clk) !record_push_q || !(record_q[1].valid && !save_valid));
   one_save_waiting: assert property (@(posedge clk) !save_valid || !save_pending_q);
   one_access: assert property (@(posedge clk) !ctx_req || !access_pending_q);
 

@@ -202,6 +202,7 @@ module che_postproc
   logic       floor_done_q;
   logic [3:0] beat_q;
   logic       beat_taken;
+  logic       emit_start;
 
   assign row = step_q[4:2];
   assign first_estimate = (state_q == IDLE) && est_valid && (est_delay == 4'd0);
@@ -210,6 +211,7 @@ module che_postproc
   assign row_write = step_fire && step_q[1:0] == 2'd2;
   assign read_row = first_estimate ? 3'd0 : row + 3'd1;
   assign beat_taken = pkt_valid && pkt_ready;
+  assign emit_start = (state_q == DRAIN) && floor_done_q;
   assign packet_done = beat_taken && pkt_last;
 
   always_ff @(posedge post_clk or negedge rst_n) begin
@@ -238,7 +240,7 @@ module che_postproc
           end
         end
         DRAIN: begin
-          if (floor_done_q) begin
+          if (emit_start) begin
             state_q <= EMIT;
             beat_q <= 4'd0;
           end
@@ -270,7 +272,7 @@ module che_postproc
   logic [63:0] hist_wdata_q;
   logic [63:0] hist_rdata [HIST_SRAMS];
   logic [63:0] pair_data;
-  logic [2:0]  pair_select;
+  logic [7:0]  pair_select_q;
 
   always_ff @(posedge post_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -288,6 +290,7 @@ module che_postproc
     end
   end
 
+  // The write data is taken in every cycle, since the SRAM only uses it in the cycle after a row write.
   always_ff @(posedge post_clk) begin
     if (row_read) begin
       hist_addr_q <= {head_user, read_row[1:0]};
@@ -296,8 +299,8 @@ module che_postproc
     if (row_write) begin
       hist_addr_q <= {head_user, row[1:0]};
       hist_we_q <= 1'b1;
-      hist_wdata_q <= pair_data;
     end
+    hist_wdata_q <= pair_data;
   end
 
   che_sram_512x64 u_hist0 (
@@ -360,23 +363,74 @@ module che_postproc
     .rdata (hist_rdata[5])
   );
 
-  // Pair of delays 2k and 2k+1, for the history write and for the output beats
-  assign pair_select = (state_q == EMIT) ? beat_q[2:0] : row;
-  assign pair_data = {tap_buffer_q[{pair_select, 1'b1}], tap_buffer_q[{pair_select, 1'b0}]};
+  // Pair of delays 2k and 2k+1, for the history write and for the output beats. The select is one-hot and
+  // follows the row in RUN and runs one pair ahead of the beat in EMIT, so no decode sits in front of the
+  // wide multiplexer. It runs on the ungated clock, because a simulation that starts in reset has no reset
+  // edge, and behind a closed gate the register would keep its start value instead of its one set bit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_select_q <= 8'd1;
+    end else if ((step_fire && step_q[1:0] == 2'd3) || emit_start || (beat_taken && beat_q < 4'd7)) begin
+      pair_select_q <= {pair_select_q[6:0], pair_select_q[7]};
+    end
+  end
+
+  always_comb begin
+    pair_data = '0;
+    for (int k = 0; k < 8; k++) begin
+      pair_data |= {tap_buffer_q[2*k+1], tap_buffer_q[2*k]} & {64{pair_select_q[k]}};
+    end
+  end
 
   // OPERANDS
+  // The field of the history words is chosen by one-hot copies of the step within the row, one for the
+  // SRAMs of delays 0 to 7 and one for those of delays 8 to 15, each zero in the other half of the pass. The
+  // ring entry of each past slot is registered when the first estimate arrives. This keeps decoders out of
+  // the wide selection from the six read registers. The field selects run on the ungated clock for the same
+  // reason as the pair select.
+  logic [3:0]  field_low_q;
+  logic [3:0]  field_high_q;
+  logic [2:0]  past_select_q [1:3];
   logic [15:0] field [HIST_SRAMS];
   logic [15:0] operand [4];
   logic [15:0] operand_q [4];
   logic        operand_valid_q;
   logic        operand_part_q;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_low_q <= 4'd1;
+      field_high_q <= 4'd0;
+    end else if (first_estimate || (step_fire && step_q == 5'd31)) begin
+      field_low_q <= 4'd1;
+      field_high_q <= 4'd0;
+    end else if (step_fire && step_q == 5'd15) begin
+      field_low_q <= 4'd0;
+      field_high_q <= 4'd1;
+    end else if (step_fire) begin
+      field_low_q <= {field_low_q[2:0], field_low_q[3]};
+      field_high_q <= {field_high_q[2:0], field_high_q[3]};
+    end
+  end
+
   // Past slots beyond the history count are zero. Their SRAM words are never read, or are stale.
+  always_ff @(posedge post_clk) begin
+    if (first_estimate) begin
+      for (int j = 1; j <= 3; j++) past_select_q[j] <= (2'(j) <= head_hist) ? 3'(1 << ring_past[j]) : 3'd0;
+    end
+  end
+
   always_comb begin
-    for (int i = 0; i < HIST_SRAMS; i++) field[i] = hist_rdata[i][16*step_q[1:0] +: 16];
+    for (int i = 0; i < HIST_SRAMS; i++) begin
+      field[i] = '0;
+      for (int f = 0; f < 4; f++) begin
+        field[i] |= hist_rdata[i][16*f +: 16] & {16{(i % 2 == 0) ? field_low_q[f] : field_high_q[f]}};
+      end
+    end
     operand[0] = tap_buffer_q[step_q[4:1]][16*step_q[0] +: 16];
     for (int j = 1; j <= 3; j++) begin
-      operand[j] = (2'(j) <= head_hist) ? field[2*ring_past[j] + {2'd0, step_q[4]}] : 16'd0;
+      operand[j] = '0;
+      for (int r = 0; r < 3; r++) operand[j] |= (field[2*r] | field[2*r+1]) & {16{past_select_q[j][r]}};
     end
   end
 
@@ -516,24 +570,31 @@ module che_postproc
   end
 
   // PACKET
+  // The taps of each pair are fetched one beat ahead, so that their magnitudes are formed from a register.
+  logic [47:0] pair_next_q;
   logic [47:0] pair_taps_q;
   logic [12:0] pair_magnitude_q [2];
-  logic [11:0] pair_abs [4];
+  logic [11:0] pair_ones [4];
+  logic        pair_sign [4];
   logic        kept [2];
   logic [63:0] header;
 
+  // Each magnitude is the ones' complement of a negative part plus one, and both carries go into one adder.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      pair_abs[k] = pair_data[32*(k/2) + 12*(k%2) + 11] ? 12'(-pair_data[32*(k/2) + 12*(k%2) +: 12])
-                                                         : pair_data[32*(k/2) + 12*(k%2) +: 12];
+      pair_sign[k] = pair_next_q[12*k + 11];
+      pair_ones[k] = pair_next_q[12*k +: 12] ^ {12{pair_sign[k]}};
     end
   end
 
   always_ff @(posedge post_clk) begin
+    if (emit_start || beat_taken) pair_next_q <= {pair_data[55:32], pair_data[23:0]};
     if (beat_taken) begin
-      pair_taps_q <= {pair_data[55:32], pair_data[23:0]};
-      pair_magnitude_q[0] <= {1'b0, pair_abs[0]} + {1'b0, pair_abs[1]};
-      pair_magnitude_q[1] <= {1'b0, pair_abs[2]} + {1'b0, pair_abs[3]};
+      pair_taps_q <= pair_next_q;
+      for (int j = 0; j < 2; j++) begin
+        pair_magnitude_q[j] <= {1'b0, pair_ones[2*j]} + {1'b0, pair_ones[2*j+1]} + 13'(pair_sign[2*j])
+                               + 13'(pair_sign[2*j+1]);
+      end
     end
   end
 
@@ -575,6 +636,11 @@ module che_postproc
   assert property (@(posedge clk) disable iff (!rst_n) !est_valid || est_delay == 4'd0
                                                        || est_delay == est_count_q[3:0]);
   assert property (@(posedge clk) disable iff (!rst_n) !(est_valid && est_delay == 4'd0) || state_q == IDLE);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   pair_select_q == 8'(1 << ((state_q != EMIT) ? row
+                                            : (beat_q < 4'd7) ? beat_q[2:0] + 3'd1 : 3'd0)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   {field_high_q, field_low_q} == 8'(1 << {step_q[4], step_q[1:0]}));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

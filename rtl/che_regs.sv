@@ -74,6 +74,48 @@ module che_regs
   localparam logic [13:0] ADDR_PILOT = 14'h010;
   localparam logic [13:0] ADDR_WEIGHT = 14'h020;
 
+  // Register numbers, one select bit each
+  localparam int REG_ID = 0;
+  localparam int REG_CTRL = 1;
+  localparam int REG_STATUS = 2;
+  localparam int REG_IRQ_STATUS = 3;
+  localparam int REG_IRQ_ENABLE = 4;
+  localparam int REG_NOISE_SCALE = 5;
+  localparam int REG_TAP_SHIFT = 6;
+  localparam int REG_DROP_COUNT = 7;
+  localparam int REG_OVERFLOW_COUNT = 8;
+  localparam int REG_STROBE_ERROR_COUNT = 9;
+  localparam int REG_INCOMPLETE_COUNT = 10;
+  localparam int REG_SLOT_COUNT = 11;
+  localparam int REG_PILOT = 12;
+  localparam int REG_WEIGHT = REG_PILOT + SLOTS_PER_FRAME;
+  localparam int NUM_REGS = REG_WEIGHT + 16;
+
+  // One-hot register select of an address, zero for the context window and unmapped addresses
+  function automatic logic [NUM_REGS-1:0] register_select(input logic [15:2] addr);
+    logic [NUM_REGS-1:0] select;
+    select = '0;
+    select[REG_ID] = addr == ADDR_ID;
+    select[REG_CTRL] = addr == ADDR_CTRL;
+    select[REG_STATUS] = addr == ADDR_STATUS;
+    select[REG_IRQ_STATUS] = addr == ADDR_IRQ_STATUS;
+    select[REG_IRQ_ENABLE] = addr == ADDR_IRQ_ENABLE;
+    select[REG_NOISE_SCALE] = addr == ADDR_NOISE_SCALE;
+    select[REG_TAP_SHIFT] = addr == ADDR_TAP_SHIFT;
+    select[REG_DROP_COUNT] = addr == ADDR_DROP_COUNT;
+    select[REG_OVERFLOW_COUNT] = addr == ADDR_OVERFLOW_COUNT;
+    select[REG_STROBE_ERROR_COUNT] = addr == ADDR_STROBE_ERROR_COUNT;
+    select[REG_INCOMPLETE_COUNT] = addr == ADDR_INCOMPLETE_COUNT;
+    select[REG_SLOT_COUNT] = addr == ADDR_SLOT_COUNT;
+    for (int s = 0; s < SLOTS_PER_FRAME; s++) select[REG_PILOT + s] = addr == ADDR_PILOT + 14'(s);
+    for (int w = 0; w < 16; w++) select[REG_WEIGHT + w] = addr == ADDR_WEIGHT + 14'(w);
+    return select;
+  endfunction
+
+  function automatic logic context_window(input logic [15:11] addr_high);
+    return addr_high == 5'b00010;
+  endfunction
+
   // AXI CLOCK PHASE
   // aclken_q is high in the core cycles that end on an AXI edge, and every slave register loads only then.
   logic aclken_q;
@@ -99,7 +141,10 @@ module che_regs
   logic        aw_held_q;
   logic        w_held_q;
   logic        write_abort_q;      // core reset seen while the write was open
-  logic [15:2] write_addr_q;
+  logic [10:2] write_addr_q;
+  logic [NUM_REGS-1:0] write_select_q;
+  logic        write_context_q;
+  logic        write_allowed_q;    // a writable register or the context window
   logic [31:0] write_data_q;
   logic [3:0]  write_strb_q;
   logic        write_done_q;
@@ -119,9 +164,20 @@ module che_regs
   assign w_held_next = (w_held_q || w_take) && !b_take;
   assign write_reply = aw_held_q && w_held_q && !bvalid_q && (write_done_q || write_abort_q);
 
+  // The address is decoded as it is captured, so that the access engine starts from registered selects.
+  logic [NUM_REGS-1:0] write_decode;
+
+  assign write_decode = register_select(s_axi_awaddr);
+
   always_ff @(posedge clk) begin
     if (aclken_q) begin
-      if (aw_take) write_addr_q <= s_axi_awaddr;
+      if (aw_take) begin
+        write_addr_q <= s_axi_awaddr[10:2];
+        write_select_q <= write_decode;
+        write_context_q <= context_window(s_axi_awaddr[15:11]);
+        write_allowed_q <= context_window(s_axi_awaddr[15:11]) ||
+                           (|write_decode && !write_decode[REG_ID] && !write_decode[REG_STATUS]);
+      end
       if (w_take) begin
         write_data_q <= s_axi_wdata;
         write_strb_q <= s_axi_wstrb;
@@ -166,10 +222,16 @@ module che_regs
   logic [31:0] rdata_q;
   logic        ar_held_q;
   logic        read_abort_q;
-  logic [15:2] read_addr_q;
+  logic [10:2] read_addr_q;
+  logic [NUM_REGS-1:0] read_select_q;
+  logic        read_context_q;
+  logic        read_mapped_q;
   logic        read_done_q;
   logic        read_error_q;
-  logic [31:0] read_data_q;
+  logic [31:0] read_data_q;          // context data
+  logic [31:0] other_read_q;         // register data, read words below
+  logic [31:0] pilot_read_q;
+  logic [31:0] weight_read_q;
 
   logic        ar_take;
   logic        r_take;
@@ -181,9 +243,18 @@ module che_regs
   assign ar_held_next = (ar_held_q || ar_take) && !r_take;
   assign read_reply = ar_held_q && !rvalid_q && (read_done_q || read_abort_q);
 
+  logic [NUM_REGS-1:0] read_decode;
+
+  assign read_decode = register_select(s_axi_araddr);
+
   always_ff @(posedge clk) begin
     if (aclken_q) begin
-      if (ar_take) read_addr_q <= s_axi_araddr;
+      if (ar_take) begin
+        read_addr_q <= s_axi_araddr[10:2];
+        read_select_q <= read_decode;
+        read_context_q <= context_window(s_axi_araddr[15:11]);
+        read_mapped_q <= context_window(s_axi_araddr[15:11]) || |read_decode;
+      end
 
       if (!s_axi_aresetn) begin
         arready_q <= 1'b0;
@@ -201,7 +272,8 @@ module che_regs
         end else if (read_reply) begin
           rvalid_q <= 1'b1;
           rresp_q <= (read_abort_q || read_error_q) ? RESP_SLVERR : RESP_OKAY;
-          rdata_q <= (read_abort_q || read_error_q) ? 32'd0 : read_data_q;
+          rdata_q <= (read_abort_q || read_error_q) ? 32'd0 :
+                     read_data_q | other_read_q | pilot_read_q | weight_read_q;
         end
 
         if (r_take) read_abort_q <= 1'b0;
@@ -225,45 +297,23 @@ module che_regs
   logic        read_waiting;
   logic        engine_start;
   logic        start_write;
-  logic [15:2] access_addr;
-  logic [13:0] access_word;
+  logic [10:2] access_addr;
   logic        access_context;
-  logic        access_mapped;
-  logic        access_read_only;
   logic        write_bad;
   logic        register_write;
+  logic        register_write_q;   // register file written in this cycle
   logic        context_finish;
   logic        engine_held;
 
+  // A read waits out the cycle in which a register write lands, so that its data is sampled after it.
   assign write_waiting = aw_held_q && w_held_q && !write_done_q && !write_abort_q;
-  assign read_waiting = ar_held_q && !read_done_q && !read_abort_q;
+  assign read_waiting = ar_held_q && !read_done_q && !read_abort_q && !register_write_q;
   assign engine_start = !engine_busy_q && core_up && (write_waiting || read_waiting);
   assign start_write = write_waiting;
   assign access_addr = start_write ? write_addr_q : read_addr_q;
-  assign access_word = access_addr[15:2];
-  assign access_context = access_addr[15:11] == 5'b00010;
-
-  always_comb begin
-    access_mapped = 1'b0;
-    access_read_only = 1'b0;
-    case (access_word)
-      ADDR_ID, ADDR_STATUS: begin
-        access_mapped = 1'b1;
-        access_read_only = 1'b1;
-      end
-      ADDR_CTRL, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_NOISE_SCALE, ADDR_TAP_SHIFT,
-      ADDR_DROP_COUNT, ADDR_OVERFLOW_COUNT, ADDR_STROBE_ERROR_COUNT, ADDR_INCOMPLETE_COUNT,
-      ADDR_SLOT_COUNT: access_mapped = 1'b1;
-      default: begin
-        access_mapped = access_context ||
-                        (access_word >= ADDR_PILOT && access_word < ADDR_PILOT + 14'(SLOTS_PER_FRAME)) ||
-                        (access_word >= ADDR_WEIGHT && access_word < ADDR_WEIGHT + 14'd16);
-      end
-    endcase
-  end
-
-  assign write_bad = !access_mapped || access_read_only || write_strb_q != 4'b1111;
-  assign register_write = engine_start && start_write && !write_bad && !access_context;
+  assign access_context = start_write ? write_context_q : read_context_q;
+  assign write_bad = !write_allowed_q || write_strb_q != 4'b1111;
+  assign register_write = engine_start && start_write && !write_bad && !write_context_q;
   assign context_finish = engine_busy_q && ctx_done;
   assign engine_held = engine_write_q ? (aw_held_q && w_held_q) : ar_held_q;
 
@@ -272,7 +322,6 @@ module che_regs
   logic [USER_BITS-1:0] ctx_user_q;
   logic                 ctx_word_q;
   logic                 ctx_half_q;
-  logic [31:0]          ctx_wdata_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,7 +333,6 @@ module che_regs
       ctx_user_q <= '0;
       ctx_word_q <= 1'b0;
       ctx_half_q <= 1'b0;
-      ctx_wdata_q <= '0;
     end else begin
       ctx_req_q <= 1'b0;
       if (engine_start && access_context && !(start_write && write_bad)) begin
@@ -296,7 +344,6 @@ module che_regs
         ctx_user_q <= access_addr[10:4];
         ctx_word_q <= access_addr[3];
         ctx_half_q <= access_addr[2];
-        ctx_wdata_q <= write_data_q;
       end else if (context_finish) begin
         engine_busy_q <= 1'b0;
       end else if (engine_busy_q && !engine_held) begin
@@ -310,11 +357,13 @@ module che_regs
   assign ctx_user = ctx_user_q;
   assign ctx_word = ctx_word_q;
   assign ctx_half = ctx_half_q;
-  assign ctx_wdata = ctx_wdata_q;
+  // The write data register holds from the engine's start until the response, so it feeds the context unit
+  // directly.
+  assign ctx_wdata = write_data_q;
 
   // Results are kept until the slave closes the transfer, so a core reset after completion leaves them.
+  // read_data_q holds only context data, since register data comes from the read words below.
   logic        context_result;
-  logic [31:0] register_rdata;
 
   assign context_result = context_finish && !engine_cancel_q && engine_held;
 
@@ -336,8 +385,7 @@ module che_regs
       read_data_q <= '0;
     end else if (engine_start && !start_write && !access_context) begin
       read_done_q <= 1'b1;
-      read_error_q <= !access_mapped;
-      read_data_q <= register_rdata;
+      read_error_q <= !read_mapped_q;
     end else if (context_result && !engine_write_q) begin
       read_done_q <= 1'b1;
       read_error_q <= ctx_error;
@@ -346,6 +394,8 @@ module che_regs
   end
 
   // REGISTERS
+  // The register file is written in the cycle after the engine takes the write, from a registered strobe,
+  // because the registers spread over the die. The write is still done before its response leaves.
   logic                   run_q;
   logic [3:0]             irq_status_q;
   logic [3:0]             irq_enable_q;
@@ -354,6 +404,11 @@ module che_regs
   logic [31:0]            pilot_q [SLOTS_PER_FRAME];
   logic [WEIGHT_BITS-1:0] weight_q [8][4];
 
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) register_write_q <= 1'b0;
+    else register_write_q <= register_write;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -365,17 +420,17 @@ module che_regs
       for (int d = 0; d < 8; d++) begin
         for (int j = 0; j < 4; j++) weight_q[d][j] <= '0;
       end
-    end else if (register_write) begin
-      if (access_word == ADDR_CTRL) run_q <= write_data_q[0];
-      if (access_word == ADDR_IRQ_ENABLE) irq_enable_q <= write_data_q[3:0];
-      if (access_word == ADDR_NOISE_SCALE) noise_scale_q <= write_data_q[7:0];
-      if (access_word == ADDR_TAP_SHIFT) tap_shift_q <= write_data_q[3:0];
+    end else if (register_write_q) begin
+      if (write_select_q[REG_CTRL]) run_q <= write_data_q[0];
+      if (write_select_q[REG_IRQ_ENABLE]) irq_enable_q <= write_data_q[3:0];
+      if (write_select_q[REG_NOISE_SCALE]) noise_scale_q <= write_data_q[7:0];
+      if (write_select_q[REG_TAP_SHIFT]) tap_shift_q <= write_data_q[3:0];
       for (int s = 0; s < SLOTS_PER_FRAME; s++) begin
-        if (access_word == ADDR_PILOT + 14'(s)) pilot_q[s] <= write_data_q;
+        if (write_select_q[REG_PILOT + s]) pilot_q[s] <= write_data_q;
       end
       for (int d = 0; d < 8; d++) begin
         for (int k = 0; k < 2; k++) begin
-          if (access_word == ADDR_WEIGHT + 14'(2 * d + k)) begin
+          if (write_select_q[REG_WEIGHT + 2 * d + k]) begin
             weight_q[d][2*k] <= write_data_q[11:0];
             weight_q[d][2*k+1] <= write_data_q[27:16];
           end
@@ -411,11 +466,11 @@ module che_regs
   logic [16:0] incomplete_sum;
   logic [3:0]  irq_set;
 
-  assign clear_drop = register_write && access_word == ADDR_DROP_COUNT;
-  assign clear_overflow = register_write && access_word == ADDR_OVERFLOW_COUNT;
-  assign clear_strobe_error = register_write && access_word == ADDR_STROBE_ERROR_COUNT;
-  assign clear_incomplete = register_write && access_word == ADDR_INCOMPLETE_COUNT;
-  assign clear_slot = register_write && access_word == ADDR_SLOT_COUNT;
+  assign clear_drop = register_write_q && write_select_q[REG_DROP_COUNT];
+  assign clear_overflow = register_write_q && write_select_q[REG_OVERFLOW_COUNT];
+  assign clear_strobe_error = register_write_q && write_select_q[REG_STROBE_ERROR_COUNT];
+  assign clear_incomplete = register_write_q && write_select_q[REG_INCOMPLETE_COUNT];
+  assign clear_slot = register_write_q && write_select_q[REG_SLOT_COUNT];
   assign drop_sum = {1'b0, drop_count_q} + 17'(drop_inc);
   assign incomplete_sum = {1'b0, incomplete_count_q} + 17'(incomplete_inc);
   assign irq_set = {incomplete_inc != '0, strobe_error_pulse, overflow_pulse, drop_inc != '0};
@@ -447,7 +502,7 @@ module che_regs
       else if (slot_done) slot_count_q <= slot_count_q + 1'b1;
 
       // Set wins over a clear in the same cycle
-      if (register_write && access_word == ADDR_IRQ_STATUS) begin
+      if (register_write_q && write_select_q[REG_IRQ_STATUS]) begin
         irq_status_q <= (irq_status_q & ~write_data_q[3:0]) | irq_set;
       end else begin
         irq_status_q <= irq_status_q | irq_set;
@@ -456,35 +511,60 @@ module che_regs
   end
 
   // READ DATA
+  // The selected register is gathered into three words in every cycle, one for the pilots, one for the
+  // weights and one for the rest, each an OR tree over the registered one-hot select. The response takes
+  // the words as they were loaded at the end of the cycle in which the read was taken or later.
+  localparam int NUM_OTHER = REG_PILOT;
+
+  function automatic logic [31:0] or_tree16(input logic [31:0] words [16]);
+    logic [31:0] level [16];
+    level = words;
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) level[i] = level[2*i] | level[2*i+1];
+    end
+    return level[0];
+  endfunction
+
+  logic [31:0] other_value [16];
+  logic [31:0] pilot_value [16];
+  logic [31:0] weight_value [16];
+
   always_comb begin
-    register_rdata = '0;
-    case (access_word)
-      ADDR_ID: register_rdata = BLOCK_ID;
-      ADDR_CTRL: register_rdata[0] = run_q;
-      ADDR_STATUS: register_rdata[1:0] = {busy, frame_aligned};
-      ADDR_IRQ_STATUS: register_rdata[3:0] = irq_status_q;
-      ADDR_IRQ_ENABLE: register_rdata[3:0] = irq_enable_q;
-      ADDR_NOISE_SCALE: register_rdata[7:0] = noise_scale_q;
-      ADDR_TAP_SHIFT: register_rdata[3:0] = tap_shift_q;
-      ADDR_DROP_COUNT: register_rdata[15:0] = drop_count_q;
-      ADDR_OVERFLOW_COUNT: register_rdata[15:0] = overflow_count_q;
-      ADDR_STROBE_ERROR_COUNT: register_rdata[15:0] = strobe_error_count_q;
-      ADDR_INCOMPLETE_COUNT: register_rdata[15:0] = incomplete_count_q;
-      ADDR_SLOT_COUNT: register_rdata = slot_count_q;
-      default: begin
-        for (int s = 0; s < SLOTS_PER_FRAME; s++) begin
-          if (access_word == ADDR_PILOT + 14'(s)) register_rdata = pilot_q[s];
-        end
-        for (int d = 0; d < 8; d++) begin
-          for (int k = 0; k < 2; k++) begin
-            if (access_word == ADDR_WEIGHT + 14'(2 * d + k)) begin
-              register_rdata[11:0] = weight_q[d][2*k];
-              register_rdata[27:16] = weight_q[d][2*k+1];
-            end
-          end
-        end
+    for (int i = 0; i < 16; i++) begin
+      other_value[i] = '0;
+      pilot_value[i] = '0;
+      weight_value[i] = '0;
+    end
+    other_value[REG_ID] = BLOCK_ID;
+    other_value[REG_CTRL][0] = run_q;
+    other_value[REG_STATUS][1:0] = {busy, frame_aligned};
+    other_value[REG_IRQ_STATUS][3:0] = irq_status_q;
+    other_value[REG_IRQ_ENABLE][3:0] = irq_enable_q;
+    other_value[REG_NOISE_SCALE][7:0] = noise_scale_q;
+    other_value[REG_TAP_SHIFT][3:0] = tap_shift_q;
+    other_value[REG_DROP_COUNT][15:0] = drop_count_q;
+    other_value[REG_OVERFLOW_COUNT][15:0] = overflow_count_q;
+    other_value[REG_STROBE_ERROR_COUNT][15:0] = strobe_error_count_q;
+    other_value[REG_INCOMPLETE_COUNT][15:0] = incomplete_count_q;
+    other_value[REG_SLOT_COUNT] = slot_count_q;
+    for (int i = 0; i < NUM_OTHER; i++) other_value[i] = other_value[i] & {32{read_select_q[i]}};
+
+    for (int s = 0; s < SLOTS_PER_FRAME; s++) begin
+      pilot_value[s] = pilot_q[s] & {32{read_select_q[REG_PILOT + s]}};
+    end
+
+    for (int d = 0; d < 8; d++) begin
+      for (int k = 0; k < 2; k++) begin
+        weight_value[2*d+k][11:0] = weight_q[d][2*k] & {12{read_select_q[REG_WEIGHT + 2 * d + k]}};
+        weight_value[2*d+k][27:16] = weight_q[d][2*k+1] & {12{read_select_q[REG_WEIGHT + 2 * d + k]}};
       end
-    endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    other_read_q <= or_tree16(other_value);
+    pilot_read_q <= or_tree16(pilot_value);
+    weight_read_q <= or_tree16(weight_value);
   end
 
   // INTERRUPT
@@ -503,7 +583,9 @@ module che_regs
     {awready_q, wready_q, bvalid_q, bresp_q, arready_q, rvalid_q, rresp_q, rdata_q, irq_q} ==
     $past({awready_q, wready_q, bvalid_q, bresp_q, arready_q, rvalid_q, rresp_q, rdata_q, irq_q}));
   axi_inputs_on_edges: assert property (@(posedge clk) $past(aclken_q) ||
-    {write_addr_q, write_data_q, write_strb_q, read_addr_q} ==
-    $past({write_addr_q, write_data_q, write_strb_q, read_addr_q}));
+    {write_addr_q, write_select_q, write_context_q, write_allowed_q, write_data_q, write_strb_q,
+     read_addr_q, read_select_q, read_context_q, read_mapped_q} ==
+    $past({write_addr_q, write_select_q, write_context_q, write_allowed_q, write_data_q, write_strb_q,
+           read_addr_q, read_select_q, read_context_q, read_mapped_q}));
 
 endmodule

@@ -45,6 +45,23 @@ module che_scheduler
     return 5'(octets[0]) + 5'(octets[1]);
   endfunction
 
+  // Sum of eight group counts
+  function automatic logic [7:0] sum8(input logic [4:0] parts [8]);
+    logic [5:0] pairs [4];
+    for (int i = 0; i < 4; i++) pairs[i] = 6'(parts[2*i]) + 6'(parts[2*i+1]);
+    return (8'(pairs[0]) + 8'(pairs[1])) + (8'(pairs[2]) + 8'(pairs[3]));
+  endfunction
+
+  // OR of 16 table entries as a balanced tree
+  function automatic logic [13:0] or_tree16(input logic [13:0] entries [16]);
+    logic [13:0] level [16];
+    level = entries;
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) level[i] = level[2*i] | level[2*i+1];
+    end
+    return level[0];
+  endfunction
+
   // Lowest set bit as a binary tree, the lower half winning at every node
   function automatic logic [USER_BITS:0] first_set(input logic [NUM_USERS-1:0] bits);
     logic [NUM_USERS-1:0] found;
@@ -104,8 +121,15 @@ module che_scheduler
     entry_phase = 10'(entry_word_q - FRAME_WORD_BITS'(entry_slot) * FRAME_WORD_BITS'(WORDS_PER_SLOT));
   end
 
+  // The written user is held as two one-hot parts (user / 16 and user mod 16), so that each of the 128
+  // table entries and pending bits decodes it with one gate. The upper part is zero unless an entry is
+  // written, and a second copy of it is set only when the write clears enable.
+  localparam int USER_GROUPS = NUM_USERS / 16;
+
   logic                      write_q;
-  logic [USER_BITS-1:0]      write_user_q;
+  logic [USER_GROUPS-1:0]    write_group_q;
+  logic [USER_GROUPS-1:0]    disable_group_q;
+  logic [15:0]               write_member_q;
   logic                      write_enable_q;
   logic [9:0]                write_phase_q;
   logic [3:0]                write_slot_q;
@@ -113,14 +137,20 @@ module che_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
-      write_user_q <= '0;
+      write_group_q <= '0;
+      disable_group_q <= '0;
+      write_member_q <= '0;
       write_enable_q <= 1'b0;
       write_phase_q <= '0;
       write_slot_q <= '0;
     end else begin
       write_q <= entry_stage_q;
+      for (int g = 0; g < USER_GROUPS; g++) begin
+        write_group_q[g] <= entry_stage_q && entry_user_q[USER_BITS-1:4] == 3'(g);
+        disable_group_q[g] <= entry_stage_q && !entry_enable_q && entry_user_q[USER_BITS-1:4] == 3'(g);
+      end
       if (entry_stage_q) begin
-        write_user_q <= entry_user_q;
+        for (int m = 0; m < 16; m++) write_member_q[m] <= entry_user_q[3:0] == 4'(m);
         write_enable_q <= entry_enable_q;
         write_phase_q <= entry_phase;
         write_slot_q <= entry_slot;
@@ -151,7 +181,7 @@ module che_scheduler
       end
     end else begin
       for (int u = 0; u < NUM_USERS; u++) begin
-        if (write_q && write_user_q == USER_BITS'(u)) begin
+        if (write_group_q[u / 16] && write_member_q[u % 16]) begin
           user_enable_q[u] <= write_enable_q;
           user_phase_q[u] <= write_phase_q;
           user_slot_q[u] <= write_slot_q;
@@ -162,7 +192,8 @@ module che_scheduler
 
   // COMPLETION MATCH
   // The newest word's ring address is kept as ring - 642 - q, which is the ring start of a slot completed
-  // at this word when its phase is q, so the dispatch only adds the phase e of the picked user.
+  // at this word when its phase is q, so the dispatch only adds the phase e of the picked user. The match
+  // vector is cleared between words, so the pending set needs no word strobe of its own.
   logic [NUM_USERS-1:0]  match_q;
   logic                  match_valid_q;
   logic                  match_contiguous_q;
@@ -180,14 +211,14 @@ module che_scheduler
       position_base_q <= '0;
     end else begin
       match_valid_q <= word_valid && run;
+      for (int u = 0; u < NUM_USERS; u++) begin
+        match_q[u] <= word_valid && run && user_enable_q[u] && user_phase_q[u] == word_q;
+      end
       if (word_valid) begin
         match_contiguous_q <= word_contiguous;
         position_phase_q <= word_q;
         position_slot_q <= word_k;
         position_base_q <= {1'b0, word_ring} - (RING_BITS+1)'(WORDS_PER_PASS - 1) - (RING_BITS+1)'(word_q);
-        for (int u = 0; u < NUM_USERS; u++) begin
-          match_q[u] <= run && user_enable_q[u] && user_phase_q[u] == word_q;
-        end
       end
     end
   end
@@ -197,32 +228,23 @@ module che_scheduler
   // entered. A loss of the frame position in the same cycle as a match comes after that match's word, so
   // the matched slots are entered first and then dropped with the rest.
   logic [NUM_USERS-1:0] pending_q;
+  logic [NUM_USERS-1:0] pending_kept;     // pending set less the picked user
   logic [NUM_USERS-1:0] pending_next;
   logic [NUM_USERS-1:0] completed;
-  logic [NUM_USERS-1:0] event_vector;
-  logic [NUM_USERS-1:0] lost_vector;
+  logic [NUM_USERS-1:0] repeated;         // completed while still pending
   logic                 pick_valid_q;
-  logic [NUM_USERS-1:0] pick_select_q;    // one-hot picked user
+  logic [NUM_USERS-1:0] pick_clear;       // one-hot picked user, in the cycle after the pick only
+  logic [NUM_USERS-1:0] write_disable;    // one-hot user whose enable is cleared
 
   always_comb begin
-    pending_next = pending_q;
-    if (pick_valid_q) pending_next = pending_next & ~pick_select_q;
+    pending_kept = pending_q & ~pick_clear;
+    completed = match_q & user_enable_q;
+    repeated = pending_kept & completed;
 
-    completed = match_valid_q ? (match_q & user_enable_q) : '0;
-    if (match_contiguous_q) begin
-      event_vector = pending_next & completed;
-      pending_next = pending_next | completed;
-    end else begin
-      event_vector = completed;
-    end
-
-    lost_vector = '0;
-    if (position_lost) begin
-      lost_vector = pending_next;
-      pending_next = '0;
-    end
-
-    if (write_q && !write_enable_q) pending_next[write_user_q] = 1'b0;
+    pending_next = pending_kept;
+    if (match_contiguous_q) pending_next = pending_next | completed;
+    if (position_lost) pending_next = '0;
+    pending_next = pending_next & ~write_disable;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -231,40 +253,47 @@ module che_scheduler
   end
 
   // EVENT COUNTS
-  // Each 128-bit popcount is split over two cycles at 16-bit groups.
-  logic [4:0] event_part_q [8];
-  logic [4:0] lost_part_q [8];
-  logic       event_is_drop_q;
-  logic [7:0] event_sum;
-  logic [7:0] lost_sum;
+  // The sets are counted in 16-bit groups with no control signal on the way, and the word's contiguity and
+  // the loss of position select among the counts one cycle later. With P pending, C completed and R
+  // repeated slots, a contiguous word drops R and a position loss after it drops P + C - R. A word that is
+  // not contiguous drops C as incomplete, and a loss after it P.
+  logic [4:0] pending_part_q [8];
+  logic [4:0] completed_part_q [8];
+  logic [4:0] repeated_part_q [8];
+  logic       count_contiguous_q;
+  logic       count_lost_q;
+  logic [7:0] pending_sum;
+  logic [7:0] completed_sum;
+  logic [7:0] repeated_sum;
+  logic [7:0] lost_extra;
   logic [7:0] drop_inc_q;
   logic [8:0] incomplete_inc_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int g = 0; g < 8; g++) begin
-        event_part_q[g] <= '0;
-        lost_part_q[g] <= '0;
+        pending_part_q[g] <= '0;
+        completed_part_q[g] <= '0;
+        repeated_part_q[g] <= '0;
       end
-      event_is_drop_q <= 1'b0;
+      count_contiguous_q <= 1'b0;
+      count_lost_q <= 1'b0;
     end else begin
       for (int g = 0; g < 8; g++) begin
-        event_part_q[g] <= popcount16(event_vector[16*g +: 16]);
-        lost_part_q[g] <= popcount16(lost_vector[16*g +: 16]);
+        pending_part_q[g] <= popcount16(pending_kept[16*g +: 16]);
+        completed_part_q[g] <= popcount16(completed[16*g +: 16]);
+        repeated_part_q[g] <= popcount16(repeated[16*g +: 16]);
       end
-      event_is_drop_q <= match_contiguous_q;
+      count_contiguous_q <= match_contiguous_q;
+      count_lost_q <= position_lost;
     end
   end
 
   always_comb begin
-    logic [5:0] event_pair [4];
-    logic [5:0] lost_pair [4];
-    for (int g = 0; g < 4; g++) begin
-      event_pair[g] = 6'(event_part_q[2*g]) + 6'(event_part_q[2*g+1]);
-      lost_pair[g] = 6'(lost_part_q[2*g]) + 6'(lost_part_q[2*g+1]);
-    end
-    event_sum = (8'(event_pair[0]) + 8'(event_pair[1])) + (8'(event_pair[2]) + 8'(event_pair[3]));
-    lost_sum = (8'(lost_pair[0]) + 8'(lost_pair[1])) + (8'(lost_pair[2]) + 8'(lost_pair[3]));
+    pending_sum = sum8(pending_part_q);
+    completed_sum = sum8(completed_part_q);
+    repeated_sum = sum8(repeated_part_q);
+    lost_extra = count_lost_q ? completed_sum - repeated_sum : '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -272,8 +301,9 @@ module che_scheduler
       drop_inc_q <= '0;
       incomplete_inc_q <= '0;
     end else begin
-      drop_inc_q <= event_is_drop_q ? event_sum : '0;
-      incomplete_inc_q <= 9'(lost_sum) + (event_is_drop_q ? 9'd0 : 9'(event_sum));
+      drop_inc_q <= count_contiguous_q ? repeated_sum : '0;
+      incomplete_inc_q <= (count_lost_q ? 9'(pending_sum) : 9'd0) +
+                          (count_contiguous_q ? 9'(lost_extra) : 9'(completed_sum));
     end
   end
 
@@ -284,18 +314,23 @@ module che_scheduler
   // The candidate is formed every cycle from the pending set and registered, and a pick takes it one
   // cycle later if it is still pending. One pick is in flight at a time, so a picked user is never picked
   // again before it leaves the set.
-  logic [USER_BITS-1:0] last_user_q;
-  logic                 read_valid_q;
-  logic                 disp_valid_q;
-  logic [NUM_USERS-1:0] pending_upper;
-  logic [USER_BITS:0]   first_upper;
-  logic [USER_BITS:0]   first_any;
-  logic                 candidate_valid_q;
-  logic [USER_BITS-1:0] candidate_q;
-  logic                 pick_fire;
+  logic                   read_valid_q;
+  logic                   disp_valid_q;
+  logic [USER_GROUPS-1:0] later_group_q;   // groups above the last pick's
+  logic [USER_GROUPS-1:0] last_group_q;    // group of the last pick
+  logic [15:0]            from_member_q;   // members at or above the last pick's
+  logic [NUM_USERS-1:0]   pending_upper;
+  logic [USER_BITS:0]     first_upper;
+  logic [USER_BITS:0]     first_any;
+  logic                   candidate_valid_q;
+  logic [USER_BITS-1:0]   candidate_q;
+  logic                   pick_fire;
 
   always_comb begin
-    for (int u = 0; u < NUM_USERS; u++) pending_upper[u] = pending_q[u] && USER_BITS'(u) >= last_user_q;
+    for (int u = 0; u < NUM_USERS; u++) begin
+      pending_upper[u] = pending_q[u] &&
+                         (later_group_q[u / 16] || (last_group_q[u / 16] && from_member_q[u % 16]));
+    end
     first_upper = first_set(pending_upper);
     first_any = first_set(pending_q);
   end
@@ -315,43 +350,89 @@ module che_scheduler
   assign pick_fire = candidate_valid_q && pending_q[candidate_q] && disp_ready && !match_valid_q &&
                      !pick_valid_q && !read_valid_q && !disp_valid_q;
 
-  logic [9:0]         pick_position_phase_q;
-  logic [3:0]         pick_position_slot_q;
-  logic [RING_BITS:0] pick_position_base_q;
+  // The candidate is decoded in every cycle, in full for the table read and in the same two one-hot parts
+  // as a table write for the pending set, the upper part set only in the cycle after a pick. These and the
+  // position registers follow one cycle late, so they hold the pick and its position in that cycle.
+  logic [NUM_USERS-1:0]   pick_select_q;
+  logic [USER_GROUPS-1:0] pick_group_q;
+  logic [15:0]            pick_member_q;
+  logic [9:0]             pick_position_phase_q;
+  logic [3:0]             pick_position_slot_q;
+  logic [RING_BITS:0]     pick_position_base_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_user_q <= '0;
       pick_valid_q <= 1'b0;
       pick_select_q <= '0;
+      pick_group_q <= '0;
+      pick_member_q <= '0;
       pick_position_phase_q <= '0;
       pick_position_slot_q <= '0;
       pick_position_base_q <= '0;
     end else begin
       pick_valid_q <= pick_fire;
-      if (pick_fire) begin
-        last_user_q <= candidate_q;
-        for (int u = 0; u < NUM_USERS; u++) pick_select_q[u] <= candidate_q == USER_BITS'(u);
-        pick_position_phase_q <= position_phase_q;
-        pick_position_slot_q <= position_slot_q;
-        pick_position_base_q <= position_base_q;
+      for (int u = 0; u < NUM_USERS; u++) pick_select_q[u] <= candidate_q == USER_BITS'(u);
+      for (int g = 0; g < USER_GROUPS; g++) begin
+        pick_group_q[g] <= pick_fire && candidate_q[USER_BITS-1:4] == 3'(g);
       end
+      for (int m = 0; m < 16; m++) pick_member_q[m] <= candidate_q[3:0] == 4'(m);
+      pick_position_phase_q <= position_phase_q;
+      pick_position_slot_q <= position_slot_q;
+      pick_position_base_q <= position_base_q;
+    end
+  end
+
+  logic [USER_BITS-1:0] picked_user;
+
+  always_comb begin
+    for (int u = 0; u < NUM_USERS; u++) begin
+      pick_clear[u] = pick_group_q[u / 16] && pick_member_q[u % 16];
+      write_disable[u] = disable_group_q[u / 16] && write_member_q[u % 16];
+    end
+
+    picked_user = '0;
+    for (int g = 0; g < USER_GROUPS; g++) begin
+      if (pick_group_q[g]) picked_user[USER_BITS-1:4] = picked_user[USER_BITS-1:4] | 3'(g);
+    end
+    for (int m = 0; m < 16; m++) begin
+      if (pick_member_q[m]) picked_user[3:0] = picked_user[3:0] | 4'(m);
+    end
+  end
+
+  // The round-robin start moves in the cycle after the pick. No candidate of that cycle can be picked,
+  // since the dispatch is still in flight.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      later_group_q <= {{(USER_GROUPS-1){1'b1}}, 1'b0};
+      last_group_q <= USER_GROUPS'(1);
+      from_member_q <= '1;
+    end else if (pick_valid_q) begin
+      for (int g = 0; g < USER_GROUPS; g++) begin
+        later_group_q[g] <= |(pick_group_q & USER_GROUPS'((1 << g) - 1));
+      end
+      last_group_q <= pick_group_q;
+      for (int m = 0; m < 16; m++) from_member_q[m] <= |(pick_member_q & 16'((1 << (m + 1)) - 1));
     end
   end
 
   // DISPATCH
-  // The table entry of the picked user is read in one cycle and the slot number and ring start are formed
-  // in the next. The slot ended (q - e) mod 640 words before the newest word.
-  logic [9:0]           picked_phase;
-  logic [3:0]           picked_slot;
+  // The table entry of the picked user is read in one cycle, gathered within each group of 16 and then
+  // across the groups, and the slot number and ring start are formed in the next. The slot ended
+  // (q - e) mod 640 words before the newest word.
+  logic [13:0] member_entry [16];
+  logic [13:0] group_entry [16];
+  logic [9:0]  picked_phase;
+  logic [3:0]  picked_slot;
 
   always_comb begin
-    picked_phase = '0;
-    picked_slot = '0;
-    for (int u = 0; u < NUM_USERS; u++) begin
-      picked_phase = picked_phase | (user_phase_q[u] & {10{pick_select_q[u]}});
-      picked_slot = picked_slot | (user_slot_q[u] & {4{pick_select_q[u]}});
+    for (int g = 0; g < 16; g++) group_entry[g] = '0;
+    for (int g = 0; g < USER_GROUPS; g++) begin
+      for (int m = 0; m < 16; m++) begin
+        member_entry[m] = {user_slot_q[16*g+m], user_phase_q[16*g+m]} & {14{pick_select_q[16*g+m]}};
+      end
+      group_entry[g] = or_tree16(member_entry);
     end
+    {picked_slot, picked_phase} = or_tree16(group_entry);
   end
 
   logic [USER_BITS-1:0] read_user_q;
@@ -373,7 +454,7 @@ module che_scheduler
     end else begin
       read_valid_q <= pick_valid_q;
       if (pick_valid_q) begin
-        read_user_q <= last_user_q;
+        read_user_q <= picked_user;
         read_phase_q <= picked_phase;
         read_slot_q <= picked_slot;
         read_position_phase_q <= pick_position_phase_q;

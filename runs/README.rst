@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow; the records beside this file give the tool's lines, the diagnosis and the fix.
+Slack is ``func`` setup at the slow corner with 5% OCV and 0.26 ns uncertainty, ideal clocks before the tree.
+Hold, overflow and DRC are not measured before routing (``-``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells, area without ABC buffers
+   * - r01
+     - before f08dda1
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - about 71,000, 1.08 mm2 (147,525 and 1.68 mm2 with them)
+   * - r02
+     - before f08dda1
+     - detailed placement
+     - -12.398
+     - -2371.1
+     - -
+     - -
+     - -
+     - as r01
+   * - r03
+     - f08dda1, flow e77bba5
+     - detailed placement
+     - -0.674
+     - -30.93
+     - -
+     - -
+     - -
+     - 68,285, 1.07 mm2
+   * - r04
+     - see the commit that adds this row
+     - detailed placement
+     - +0.079
+     - 0
+     - -
+     - -
+     - -
+     - 65,373, 1.04 mm2; placed 2.82 mm2 with SRAMs (57%)
+
+The bench figures come from ``signoff run signoff/che.toml --only lock,design,bench,goals`` on the same RTL as r04:
+array hold 643 cycles, 112 users a slot, latency 1,154 cycles, C = 4.
