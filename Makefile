@@ -25,7 +25,7 @@ export SETUP_DIR
 export OUT_DIR := $(BUILD)
 export CORNERS
 
-.PHONY: all setup synth floorplan scan pdn global_place place flow-ci check-floorplan check-shift ci clean
+.PHONY: all setup synth floorplan scan pdn global_place place stitch cts global_route route gds flow-ci check-floorplan check-shift ci clean
 
 all: place
 
@@ -96,6 +96,36 @@ global_place: pdn
 place: global_place
 	$(call stage,place,$(DPL_INPUTS),$(BUILD)/5_dpl.odb,$(DPL_RUN))
 	$(CHECK) $(BUILD)/5_dpl.odb $(SETUP_DIR)/setup.json
+
+# SCAN CHAINS, CLOCK TREE, ROUTING
+STITCH_RUN = IN_ODB=$(BUILD)/5_dpl.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/scan_stitch.tcl && \
+  IN_ODB=$(BUILD)/5_scan.odb MODE=shift SDC_FILE=flow/che_shift.sdc $(OPENROAD) -exit -no_init flow/check_mode.tcl
+
+stitch: place
+	$(call stage,stitch,$(BUILD)/5_dpl.odb flow/scan_stitch.tcl flow/check_mode.tcl flow/che_shift.sdc $(FLOW_TCL) $(SDC),$(BUILD)/5_scan.odb $(BUILD)/scan_chains.tsv,$(STITCH_RUN))
+	@grep -E "^(scan_stitch|check_mode):" $(LOGS)/stitch.log
+
+CTS_RUN = IN_ODB=$(BUILD)/5_scan.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/cts.tcl
+
+cts: stitch
+	$(call stage,cts,$(BUILD)/5_scan.odb flow/cts.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/5_cts.odb,$(CTS_RUN))
+	@grep -E "^cts: " $(LOGS)/cts.log
+
+GRT_RUN = IN_ODB=$(BUILD)/5_cts.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/global_route.tcl
+ROUTE_RUN = IN_ODB=$(BUILD)/5_grt.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/route.tcl
+GDS_RUN = IN_DEF=$(BUILD)/6_final.def OUT_GDS=$(BUILD)/6_final.gds TOP=$(TOP) $(PYTHON_EXE) flow/gds.py
+
+global_route: cts
+	$(call stage,global_route,$(BUILD)/5_cts.odb flow/global_route.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/5_grt.odb,$(GRT_RUN))
+	@grep -E "^global_route: " $(LOGS)/global_route.log
+
+route: global_route
+	$(call stage,route,$(BUILD)/5_grt.odb flow/route.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/6_final.odb $(BUILD)/6_final.def,$(ROUTE_RUN))
+	@grep -E "^route: " $(LOGS)/route.log
+
+gds: route
+	$(call stage,gds,$(BUILD)/6_final.def flow/gds.py $(SETUP_DIR)/setup.json,$(BUILD)/6_final.gds,$(GDS_RUN))
+	@grep "^gds: " $(LOGS)/gds.log
 
 # LAYOUT PICTURE
 # runs/placed.png is committed; it is made from the placed database by these two scripts.

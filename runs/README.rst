@@ -54,5 +54,15 @@ Hold, overflow and DRC are not measured before routing (``-``).
      - -
      - 65,373, 1.04 mm2; placed 2.82 mm2 with SRAMs (57%)
 
+   * - r05
+     - r03's placement, flow of the commit that adds this row
+     - global route, failed
+     - -0.375 after the tree
+     - -3.285
+     - -0.170 slow, +0.007 fast
+     - 13,528 gcells
+     - -
+     - 60% utilization after the tree
+
 The bench figures come from ``signoff run signoff/che.toml --only lock,design,bench,goals`` on the same RTL as r04:
 array hold 643 cycles, 112 users a slot, latency 1,154 cycles, C = 4.

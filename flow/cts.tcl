@@ -1,0 +1,56 @@
+source flow/open.tcl
+source flow/reports.tcl
+read_constraints $::env(SDC_FILE)
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks. The root nets keep the
+# default rule, because a non-default rule stops timing repair after the tree (ODB-0445).
+clock_tree_synthesis -buf_list $cells(cts_buffers) -root_buf sg13g2_buf_8 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+report_cts
+
+# PROPAGATED CLOCKS
+# The port delays count from the mean clock arrival at the registers, which exists only now, so the constraints
+# are read again with the tree marked as built.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_max_transition 1.0 [current_design]
+detailed_placement
+estimate_parasitics -placement
+report_corners cts_built
+report_clocks cts_built
+
+# TIMING REPAIR
+# As in placement, the case analysis on the test inputs is lifted while repair_design runs, or the scan enable
+# tree, moved aside by the clock buffers, keeps its slow edges.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+
+# Hold buffers come from the hold list alone, and the larger buffers are barred while they are placed.
+set larger_buffers {}
+foreach cell [get_lib_cells */sg13g2_buf_*] {
+  if {[get_name $cell] ni $cells(hold)} { lappend larger_buffers [get_name $cell] }
+}
+unset_dont_use $cells(hold)
+set_dont_use [lsort -unique $larger_buffers]
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+unset_dont_use [lsort -unique $larger_buffers]
+set_dont_use $cells(dont_use)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+write_db $out/5_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3
+report_corners cts
+report_clocks cts

@@ -1,0 +1,30 @@
+proc report_corners {stage} {
+  foreach corner $::env(CORNERS) {
+    foreach {delay check} {max setup min hold} {
+      set worst [sta::worst_slack -scene $corner -$delay]
+      set total [sta::total_negative_slack -scene $corner -$delay]
+      puts [format "%s: %s %s WNS %.3f TNS %.3f" $stage $check $corner $worst $total]
+    }
+  }
+}
+
+# Insertion delay and spread over every sink, SRAM clock pins included, from the late arrivals. With the fast
+# corner loaded as well, a pin's late arrival is the slow corner's.
+proc report_clocks {stage} {
+  report_clock_skew -setup -scenes slow -digits 3
+  foreach clock {clk clk_sample} {
+    report_clock_latency -clocks $clock -scenes slow -digits 3
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+      if {[string match */A_CLK [get_full_name $pin]]} {
+        puts [format "%s: %s SRAM %s at %.3f ns" $stage $clock [get_full_name $pin] [lindex $arrivals end 0]]
+      }
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    lassign [lindex $arrivals 0] early early_pin
+    lassign [lindex $arrivals end] late late_pin
+    puts [format "%s: %s %d sinks, insertion %.3f to %.3f ns, spread %.3f ns (earliest %s, latest %s)" \
+      $stage $clock [llength $arrivals] $early $late [expr {$late - $early}] $early_pin $late_pin]
+  }
+}
