@@ -9,13 +9,15 @@ history) and a 32-bit AXI4-Lite port for configuration.
 
 ![placed che: SRAMs grey, correlator array red, combiner orange, post-processor green, tap output cyan, scheduler blue, context purple, registers brown, sample path pink and olive](runs/placed.png)
 
-Placed layout of run r04 (commit shown in `runs/README.rst`); flops are coloured by unit, gates light grey.
+Placed layout of run r04 (RTL and flow of commit 348e525); flops are coloured by unit, gates light grey.
 
 ## Status
 
 The block is **not signed off**. The RTL, the bench, the reference model and the flow through detailed placement are
-done; clock tree, routing, GDS and the full sign-off run are the next work. The table gives each target of the block
-implementation specification with what has been measured so far.
+done, and setup is met at placement. Scan stitching, a first clock tree and global routing have run once (r05): the
+stock tree misses insertion and skew, and global routing overflows over the SRAM field, where no routing layer runs
+vertically, so the floorplan needs vertical corridors before detailed routing, GDS and the full sign-off run. The
+table gives each target of the block implementation specification with what has been measured so far.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -23,18 +25,35 @@ implementation specification with what has been measured so far.
 | array hold of a user slot | at most 2,560/C + 20 = 660 cycles | 643 cycles | bench, run `workload` |
 | users served in a slot, sustained | at least 112 | 112 | bench, run `workload` |
 | last chip to last tap beat, uncontended | at most 1,200 cycles | 1,154 cycles | bench, run `latency` |
-| placed setup slack, `func`, slow corner, 5% OCV | no worse than -0.43 ns (5% of the period) | see r04 | placement r04 |
-| core outline | 3:2 at 54% | see r04 | floorplan r04 |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | signoff mutants |
+| cells | about 31,000 planned, 62,000 locked (x1.5 at synthesis) | 65,373 without ABC buffers, 11,042 flops | synthesis r04 |
+| placed setup slack, `func`, slow corner, 5% OCV, ideal clock | no worse than -0.43 ns (5% of the period) | +0.079 ns, TNS 0 | placement r04 |
+| core outline | 3:2 at 54% | 2,716.32 x 1,810.62 um at 53.77%; 57% after placement | floorplan r04 |
+| mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | signoff mutants, commit 348e525 |
 | coverage | 90% of lines and branches | 100%, 100% (four written exclusions) | signoff coverage |
-| setup and hold with OCV, slow; hold at fast | met | not run (needs routing) | open |
-| insertion delay and skew of `clk` | at most 3.0 ns and 0.6 ns | not run | open |
+| setup and hold with OCV, slow; hold at fast | met | after the tree, not routed: setup -0.375 ns, hold -0.170 ns slow and +0.007 ns fast | clock tree r05 |
+| insertion delay and skew of `clk`, slow corner | at most 3.0 ns and 0.6 ns | 4.85 ns and 0.85 ns (stock tree on r03's placement, not the planned trunk) | clock tree r05 |
 | static IR drop per rail | at most 3% | not run | open |
 | no instance outside the cell lists | none | not run | open |
 | pre-route RC fitted, 500 worst endpoints | within 5% of extracted | not run | open |
 | stage setup margins | derived from this block's runs | not run | open |
 
-Open items stand in `signoff/pending` with their figures; `runs/README.rst` has the runs table and the records.
+The bench and mutant figures come from `.ci/run` in a clean clone of commit 348e525 (`signoff run
+signoff/che.toml --only lock,design,bench,mutants,goals`, 21 minutes for the whole script); coverage from the run on
+commit e94ed0c. The placed slack is with ideal clocks
+and placement parasitics; it says nothing yet of hold or of routed timing. Open items stand in `signoff/pending`
+with their figures; `runs/README.rst` has the runs table and the records.
+
+Known weaknesses, found by reasoning or by the bench's authors and not covered by a check:
+
+- Three mutants cannot reach a port and survive: a history write-data select that always repeats the same value,
+  a lane's partial-sum bit 7 (the largest 4-chip partial sum of the long code's pair structure is 126), and the
+  context's second in-flight record, which a job and a save never need in the same cycle.
+- When the crossing FIFO's read side is reset, its valid and data fall asynchronously into core flops (the sample
+  buffer's holding register). The frame position is dropped two cycles later, so no word is used, but sign-off does
+  not judge reset-domain crossings.
+- A user whose slots are all dropped for exactly 15 slots in a row keeps a matching tag, since the long code
+  restarts every frame, so its next slot is despread right but filters with history from a frame earlier.
+- The bench's timing figures come from the ports only: the array hold is the spacing of packets inside a burst.
 
 ## Layout of the repository
 
