@@ -468,7 +468,8 @@ def run_overload():
 
 def run_backpressure():
     run = Run("backpressure", 19, tap_shift=4, noise_scale=16, irq_enable=0x1)
-    users = burst_users(run, 8, 2)
+    # All among users 0 to 63, so that 16 or more of them drop on the same word
+    users = [run.user(2 + 2 * k, k % 8) for k in range(24)]
     run.base_setup()
     strobe = run.first_strobe_beat()
     run.params[P_RELEASE_BEAT] = strobe - 22
@@ -479,6 +480,7 @@ def run_backpressure():
         run.expect(line, user, [(0, 1)], required=False)
     run.params[P_TEST] = completions[1] - 100
     run.params[P_TEST + 1] = completions[2] + 20
+    run.params[P_TEST + 2] = 16
     run.params[P_COMPLETIONS] = 3 * len(users)
     run.params[P_INCOMPLETE] = run.incomplete_completions(line)
     run.params[P_WATCHDOG] = int((completions[2] + 40) * CORE_CYCLES_PER_BEAT) + 60000
@@ -573,11 +575,15 @@ def run_history():
     # past the slot boundary, and then the picker wraps from 127 to 112.
     burst = [run.user(112, 0), run.user(114, 1), run.user(125, 5)]
     late = [run.user(122, 8 * 637 + 2), run.user(126, 8 * 637), run.user(127, 8 * 637 + 4)]
+    # Slot numbers one and two ahead of the burst's on the same words, so that together with the burst every
+    # past slot j is read from every ring entry at a history count of 3. Equal weights and a low amplitude keep
+    # those taps clear of saturation, where a wrong history bit shows.
+    shifted = [run.user(113, 5120 + 2, doppler=5, amplitude=0.3), run.user(115, 10240 + 3, doppler=5, amplitude=0.3)]
     run.base_setup()
     strobe = run.first_strobe_beat()
     run.params[P_RELEASE_BEAT] = strobe - 22
     last_completion = strobe + WORD_CHIPS * (run.first_word(burst[0], 0, 3) + PASS_WORDS - 1) + 3
-    end = tail(last_completion + int(6 * CYCLES_PER_PASS / CORE_CYCLES_PER_BEAT))
+    end = tail(last_completion + int(8 * CYCLES_PER_PASS / CORE_CYCLES_PER_BEAT))
     line = run.timeline(strobe, end, noise=0.6)
 
     # The code number puts one decision variable just above zero, where b(m) = +1 needs the sum in full
@@ -603,6 +609,8 @@ def run_history():
         run.expect(line, user, [(0, 0), (0, 1), (0, 2)])
     for user in burst:
         run.expect(line, user, [(0, 0), (0, 1), (0, 2), (0, 3)])
+    run.expect(line, shifted[0], [(-1, 14), (0, 0), (0, 1), (0, 2)])
+    run.expect(line, shifted[1], [(-1, 13), (-1, 14), (0, 0), (0, 1)])
     run.params[P_INCOMPLETE] = run.incomplete_completions(line)
     run.params[P_WATCHDOG] = int(end * CORE_CYCLES_PER_BEAT) + 40000
     run.check_word_a(0, 112, burst[0]["n"], 3, 3)

@@ -44,23 +44,24 @@ module che_combiner
   // SLOT FORMAT AND PILOT BITS
   // The next pass starts after symbol 8 of the current one, and symbol 9 is a TPC symbol in every format,
   // so the format and pilot bits are taken at the pass start. The pilot bits are selected one cycle later
-  // from the registered slot and format, well before the first symbol.
-  logic [3:0] slot_q;
-  logic [1:0] format_q;
-  logic       pilot_load_q;
-  logic [7:0] slot_pilot;
-  logic [7:0] pilot_q;
-  logic [1:0] kind;
+  // by a one-hot slot register, well before the first symbol, which keeps a decoder out of the wide
+  // selection from the pilot registers.
+  logic [SLOTS_PER_FRAME-1:0] slot_select_q;
+  logic [1:0]                 format_q;
+  logic                       pilot_load_q;
+  logic [31:0]                slot_pilot;
+  logic [7:0]                 pilot_q;
+  logic [1:0]                 kind;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_q <= '0;
+      slot_select_q <= '0;
       format_q <= '0;
       pilot_load_q <= 1'b0;
     end else begin
       pilot_load_q <= pass_start;
       if (pass_start) begin
-        slot_q <= pass_slot;
+        slot_select_q <= SLOTS_PER_FRAME'(1 << pass_slot);
         format_q <= pass_format;
       end
     end
@@ -69,9 +70,7 @@ module che_combiner
   always_comb begin
     slot_pilot = '0;
     for (int slot = 0; slot < SLOTS_PER_FRAME; slot++) begin
-      if (slot_q == 4'(slot)) begin
-        slot_pilot = pilot[32*slot + 8*int'(format_q) +: 8];
-      end
+      slot_pilot |= pilot[32*slot +: 32] & {32{slot_select_q[slot]}};
     end
   end
 
@@ -79,7 +78,7 @@ module che_combiner
     if (!rst_n) begin
       pilot_q <= '0;
     end else if (pilot_load_q) begin
-      pilot_q <= slot_pilot;
+      pilot_q <= slot_pilot[8*format_q +: 8];
     end
   end
 
@@ -185,23 +184,31 @@ module che_combiner
   // PILOT ESTIMATES
   // A pilot symbol spans exactly its first round, so behind the clock gate the operation bits alone select
   // the pilot update and the clearing of the refinement sums. A negated term is the inverted term plus a
-  // carry in. The first symbol of a slot is chosen after the adders, where the wide fanout of its select
-  // runs beside them.
-  logic signed [PILOT_BITS-1:0] pilot_i_term;
-  logic signed [PILOT_BITS-1:0] pilot_q_term;
+  // carry in. The update is formed both for the symbol from the array and for the stored one, and the
+  // strobe and the first symbol of a slot choose after the adders, where the fanout of each select runs
+  // beside them.
+  logic signed [PILOT_BITS-1:0] array_i_term;
+  logic signed [PILOT_BITS-1:0] array_q_term;
+  logic signed [PILOT_BITS-1:0] stored_i_term;
+  logic signed [PILOT_BITS-1:0] stored_q_term;
 
-  assign pilot_i_term = PILOT_BITS'(head_i) ^ {PILOT_BITS{op_sign_q}};
-  assign pilot_q_term = PILOT_BITS'(head_q) ^ {PILOT_BITS{op_sign_q}};
+  assign array_i_term = PILOT_BITS'(signed'(sym_i[0 +: SYMBOL_BITS])) ^ {PILOT_BITS{op_sign_q}};
+  assign array_q_term = PILOT_BITS'(signed'(sym_q[0 +: SYMBOL_BITS])) ^ {PILOT_BITS{op_sign_q}};
+  assign stored_i_term = PILOT_BITS'(stored_i) ^ {PILOT_BITS{op_sign_q}};
+  assign stored_q_term = PILOT_BITS'(stored_q) ^ {PILOT_BITS{op_sign_q}};
 
   always_comb begin
     pilot_i_next = pilot_i_head;
     pilot_q_next = pilot_q_head;
     if (op_pilot_q && op_first_q) begin
-      pilot_i_next = pilot_i_term + PILOT_BITS'(op_sign_q);
-      pilot_q_next = pilot_q_term + PILOT_BITS'(op_sign_q);
+      pilot_i_next = (sym_valid ? array_i_term : stored_i_term) + PILOT_BITS'(op_sign_q);
+      pilot_q_next = (sym_valid ? array_q_term : stored_q_term) + PILOT_BITS'(op_sign_q);
+    end else if (op_pilot_q && sym_valid) begin
+      pilot_i_next = pilot_i_head + array_i_term + PILOT_BITS'(op_sign_q);
+      pilot_q_next = pilot_q_head + array_q_term + PILOT_BITS'(op_sign_q);
     end else if (op_pilot_q) begin
-      pilot_i_next = pilot_i_head + pilot_i_term + PILOT_BITS'(op_sign_q);
-      pilot_q_next = pilot_q_head + pilot_q_term + PILOT_BITS'(op_sign_q);
+      pilot_i_next = pilot_i_head + stored_i_term + PILOT_BITS'(op_sign_q);
+      pilot_q_next = pilot_q_head + stored_q_term + PILOT_BITS'(op_sign_q);
     end
   end
 

@@ -170,11 +170,17 @@ module che_context
       end else if (save_issue) begin
         port_we_q <= 1'b1;
         port_addr_q <= {save_user_q, WORD_A};
-        port_wdata_q <= save_word_q;
-        port_wmask_q <= '1;
       end else if (access_issue) begin
         port_we_q <= access_write_q;
         port_addr_q <= {access_user_q, access_word_q};
+      end
+
+      // Write data and mask load in every cycle, chosen by the waiting save alone, since they matter only
+      // with a write and an access is issued only while no save waits.
+      if (save_pending_q) begin
+        port_wdata_q <= save_word_q;
+        port_wmask_q <= '1;
+      end else begin
         port_wdata_q <= {access_wdata_q, access_wdata_q};
         port_wmask_q <= access_half_q ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
       end

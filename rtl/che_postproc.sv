@@ -256,13 +256,39 @@ module che_postproc
   end
 
   // PASS SETTINGS
+  // The Doppler set is registered one-hot with the first estimate and its weights are taken in the next
+  // cycle, still two cycles before the first product, which keeps a decoder out of the wide selection from
+  // the weight registers.
+  logic [7:0]             doppler_select_q;
+  logic                   weight_load_q;
+  logic [WEIGHT_BITS-1:0] weight_set [4];
   logic [WEIGHT_BITS-1:0] weight_q [4];
   logic [3:0]             shift_q;
 
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      weight_set[j] = '0;
+      for (int d = 0; d < 8; d++) begin
+        weight_set[j] |= weights[WEIGHT_BITS*(4*d + j) +: WEIGHT_BITS] & {WEIGHT_BITS{doppler_select_q[d]}};
+      end
+    end
+  end
+
+  always_ff @(posedge post_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_load_q <= 1'b0;
+    end else begin
+      weight_load_q <= first_estimate;
+    end
+  end
+
   always_ff @(posedge post_clk) begin
     if (first_estimate) begin
-      for (int j = 0; j < 4; j++) weight_q[j] <= weights[WEIGHT_BITS*(4*head_doppler + j) +: WEIGHT_BITS];
+      doppler_select_q <= 8'(1 << head_doppler);
       shift_q <= tap_shift;
+    end
+    if (weight_load_q) begin
+      for (int j = 0; j < 4; j++) weight_q[j] <= weight_set[j];
     end
   end
 

@@ -568,10 +568,21 @@ module che_regs
   end
 
   // INTERRUPT
-  logic irq_q;
+  // A write to IRQ_STATUS or IRQ_ENABLE lands on the edge of its response, so irq is formed from the values
+  // that the write leaves, to change on that edge as well.
+  logic       irq_q;
+  logic [3:0] irq_status_written;
+  logic [3:0] irq_enable_written;
+
+  always_comb begin
+    irq_status_written = irq_status_q;
+    irq_enable_written = irq_enable_q;
+    if (register_write_q && write_select_q[REG_IRQ_STATUS]) irq_status_written = irq_status_q & ~write_data_q[3:0];
+    if (register_write_q && write_select_q[REG_IRQ_ENABLE]) irq_enable_written = write_data_q[3:0];
+  end
 
   always_ff @(posedge clk) begin
-    if (aclken_q) irq_q <= |(irq_status_q & irq_enable_q);
+    if (aclken_q) irq_q <= |(irq_status_written & irq_enable_written);
   end
 
   assign irq = irq_q;

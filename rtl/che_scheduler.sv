@@ -193,10 +193,11 @@ module che_scheduler
   // COMPLETION MATCH
   // The newest word's ring address is kept as ring - 642 - q, which is the ring start of a slot completed
   // at this word when its phase is q, so the dispatch only adds the phase e of the picked user. The match
-  // vector is cleared between words, so the pending set needs no word strobe of its own.
+  // vector is formed in every cycle, and the word strobe is applied after it, once to the pending set and
+  // once to the counts, so that no strobe fans out to the comparators.
   logic [NUM_USERS-1:0]  match_q;
   logic                  match_valid_q;
-  logic                  match_contiguous_q;
+  logic                  match_enter_q;     // a contiguous word's completions enter the pending set
   logic [9:0]            position_phase_q;
   logic [3:0]            position_slot_q;
   logic [RING_BITS:0]    position_base_q;
@@ -205,17 +206,15 @@ module che_scheduler
     if (!rst_n) begin
       match_q <= '0;
       match_valid_q <= 1'b0;
-      match_contiguous_q <= 1'b0;
+      match_enter_q <= 1'b0;
       position_phase_q <= '0;
       position_slot_q <= '0;
       position_base_q <= '0;
     end else begin
       match_valid_q <= word_valid && run;
-      for (int u = 0; u < NUM_USERS; u++) begin
-        match_q[u] <= word_valid && run && user_enable_q[u] && user_phase_q[u] == word_q;
-      end
+      match_enter_q <= word_valid && run && word_contiguous;
+      for (int u = 0; u < NUM_USERS; u++) match_q[u] <= user_enable_q[u] && user_phase_q[u] == word_q;
       if (word_valid) begin
-        match_contiguous_q <= word_contiguous;
         position_phase_q <= word_q;
         position_slot_q <= word_k;
         position_base_q <= {1'b0, word_ring} - (RING_BITS+1)'(WORDS_PER_PASS - 1) - (RING_BITS+1)'(word_q);
@@ -242,7 +241,7 @@ module che_scheduler
     repeated = pending_kept & completed;
 
     pending_next = pending_kept;
-    if (match_contiguous_q) pending_next = pending_next | completed;
+    if (match_enter_q) pending_next = pending_next | completed;
     if (position_lost) pending_next = '0;
     pending_next = pending_next & ~write_disable;
   end
@@ -253,14 +252,15 @@ module che_scheduler
   end
 
   // EVENT COUNTS
-  // The sets are counted in 16-bit groups with no control signal on the way, and the word's contiguity and
-  // the loss of position select among the counts one cycle later. With P pending, C completed and R
-  // repeated slots, a contiguous word drops R and a position loss after it drops P + C - R. A word that is
-  // not contiguous drops C as incomplete, and a loss after it P.
+  // The sets are counted in 16-bit groups with no control signal on the way, and the word strobe, its
+  // contiguity and the loss of position select among the counts one cycle later. With P pending, C
+  // completed and R repeated slots, a contiguous word drops R and a position loss after it drops P + C - R.
+  // A word that is not contiguous drops C as incomplete, and a loss after it P.
   logic [4:0] pending_part_q [8];
   logic [4:0] completed_part_q [8];
   logic [4:0] repeated_part_q [8];
-  logic       count_contiguous_q;
+  logic       count_valid_q;
+  logic       count_enter_q;
   logic       count_lost_q;
   logic [7:0] pending_sum;
   logic [7:0] completed_sum;
@@ -276,7 +276,8 @@ module che_scheduler
         completed_part_q[g] <= '0;
         repeated_part_q[g] <= '0;
       end
-      count_contiguous_q <= 1'b0;
+      count_valid_q <= 1'b0;
+      count_enter_q <= 1'b0;
       count_lost_q <= 1'b0;
     end else begin
       for (int g = 0; g < 8; g++) begin
@@ -284,7 +285,8 @@ module che_scheduler
         completed_part_q[g] <= popcount16(completed[16*g +: 16]);
         repeated_part_q[g] <= popcount16(repeated[16*g +: 16]);
       end
-      count_contiguous_q <= match_contiguous_q;
+      count_valid_q <= match_valid_q;
+      count_enter_q <= match_enter_q;
       count_lost_q <= position_lost;
     end
   end
@@ -301,9 +303,9 @@ module che_scheduler
       drop_inc_q <= '0;
       incomplete_inc_q <= '0;
     end else begin
-      drop_inc_q <= count_contiguous_q ? repeated_sum : '0;
+      drop_inc_q <= count_enter_q ? repeated_sum : '0;
       incomplete_inc_q <= (count_lost_q ? 9'(pending_sum) : 9'd0) +
-                          (count_contiguous_q ? 9'(lost_extra) : 9'(completed_sum));
+                          (count_enter_q ? 9'(lost_extra) : count_valid_q ? 9'(completed_sum) : 9'd0);
     end
   end
 

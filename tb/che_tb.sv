@@ -2079,7 +2079,8 @@ module che_tb;
     repeat (2000) @(posedge clk);
     read_value(A_DROP_COUNT, drops);
     $display("completions %0d, packets %0d, drops %0d", param[P_COMPLETIONS], packets_total, drops[15:0]);
-    if (drops[15:0] == 0) fail("no slot was dropped");
+    if (int'(drops[15:0]) < int'(param[P_TEST + 2]))
+      fail($sformatf("only %0d slots dropped, the back-pressure came too late", drops[15:0]));
     if (packets_total + int'(drops[15:0]) != int'(param[P_COMPLETIONS]))
       fail("packets and drops do not add up to the completed slots");
     if (restarts_after_gap == 0) fail("no user restarted its history after a dropped slot");
