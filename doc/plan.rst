@@ -296,23 +296,23 @@ Floorplan
 
 The outline is a 3:2 core at 54% utilization, counting the synthesized cells without the buffers that ABC inserts
 (the placer rebuffers), the area that scan adds to each flop, and the ten SRAMs. The floorplan stage computes it from
-the synthesis statistics and prints the arithmetic. For the netlist of the first full placement:
+the synthesis statistics and prints the arithmetic. For the netlist of run r06:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - synthesized cells without ABC buffers (68,285 cells)
-     - 1,071,839
-   * - scan: 11,017 flops x 14.5152
-     - 159,914
+   * - synthesized cells without ABC buffers (65,547 cells)
+     - 1,039,187
+   * - scan: 11,068 flops x 14.5152
+     - 160,654
    * - SRAMs: 9 x 784.48 x 191.34 + 784.48 x 118.78
      - 1,444,102
    * - total, over 0.54
-     - 4,955,286
-   * - core, 2,727.36 x 1,818.18 (3:2 on whole rows and sites)
-     - 4,958,831
+     - 4,896,191
+   * - core, 2,710.56 x 1,806.84 (3:2 on whole rows and sites)
+     - 4,897,548
 
 The die adds about 20 um on each side for the pins. The outline is fixed at RTL freeze; until then it follows the
 synthesized area.
@@ -321,13 +321,17 @@ synthesized area.
   up. Rows 1 (SB0, SB1, pins down) and 2 (CTX, SB2, pins up) stand back to back, as do rows 3 (TH0, TH1, down) and 4
   (TH2, TH3, up); channel C2 runs between rows 2 and 3 and channel C4 between rows 4 and 5 (TH4, TH5, down). Both
   channels open onto the logic column and the east edge. Halos are 20 um.
-- The logic column takes the west 1,138 um and the south band the lowest 575 um. The correlator array settles under
+- The logic column takes the west 1,121 um and the south band the lowest 563 um. The correlator array settles under
   the sample SRAMs, whose read ports face the south band.
 - ``clk`` and ``rst_n`` enter on the south edge within 50 um of the southwest corner; the sample port is on the lower
   west edge, AXI and test pins on the south edge, and the tap port on the east edge at channel C2.
 - The grid has Metal1 rails, Metal5 horizontal straps over logic and SRAMs (which cross the SRAMs' Metal4 supply
   pins), and TopMetal1 vertical straps, which are the block's supply pins. Signals use Metal1 to Metal5.
 
-The synthesized size is more than twice the 31,000 instances first planned: 11,017 flops (the 128-entry user table,
-the pilot, weight and counter registers, the estimate and filter buffers and the FIFOs) and 57,000 gates. The design
+The synthesized size is more than twice the 31,000 instances first planned: 11,068 flops (the 128-entry user table,
+the pilot, weight and counter registers, the estimate and filter buffers and the FIFOs) and about 54,500 gates. The design
 is neither padded nor cut to reach the planned figure; the size check allows 1.5 times the locked 62,000 cells.
+
+The first global route (run r05) showed that this floorplan cannot be routed as it stands. The SRAMs block Metal1 to
+Metal4 and Metal5 runs horizontally, so no signal crosses a row of SRAMs vertically except in the 20 um gap between
+the columns. The next floorplan opens vertical corridors through the SRAM field before routing is tried again.

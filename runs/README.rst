@@ -64,5 +64,15 @@ Hold, overflow and DRC are not measured before routing (``-``).
      - -
      - 60% utilization after the tree
 
-The bench figures come from ``signoff run signoff/che.toml --only lock,design,bench,goals`` on the same RTL as r04:
-array hold 643 cycles, 112 users a slot, latency 1,154 cycles, C = 4.
+   * - r06
+     - 7735491
+     - detailed placement
+     - +0.054
+     - 0
+     - -
+     - -
+     - -
+     - 65,547, 1.04 mm2; placed 2.82 mm2 with SRAMs (58%)
+
+The bench figures come from ``signoff run signoff/che.toml --only lock,design,bench,mutants,coverage,goals`` on
+commit 7735491, the RTL of r06: array hold 643 cycles, 112 users a slot, latency 1,154 cycles, C = 4.

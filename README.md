@@ -9,7 +9,7 @@ history) and a 32-bit AXI4-Lite port for configuration.
 
 ![placed che: SRAMs grey, correlator array red, combiner orange, post-processor green, tap output cyan, scheduler blue, context purple, registers brown, sample path pink and olive](runs/placed.png)
 
-Placed layout of run r04 (RTL and flow of commit 348e525); flops are coloured by unit, gates light grey.
+Placed layout of run r06 (RTL and flow of commit 7735491); flops are coloured by unit, gates light grey.
 
 ## Status
 
@@ -25,11 +25,11 @@ table gives each target of the block implementation specification with what has 
 | array hold of a user slot | at most 2,560/C + 20 = 660 cycles | 643 cycles | bench, run `workload` |
 | users served in a slot, sustained | at least 112 | 112 | bench, run `workload` |
 | last chip to last tap beat, uncontended | at most 1,200 cycles | 1,154 cycles | bench, run `latency` |
-| cells | about 31,000 planned, 62,000 locked (x1.5 at synthesis) | 65,373 without ABC buffers, 11,042 flops | synthesis r04 |
-| placed setup slack, `func`, slow corner, 5% OCV, ideal clock | no worse than -0.43 ns (5% of the period) | +0.079 ns, TNS 0 | placement r04 |
-| core outline | 3:2 at 54% | 2,716.32 x 1,810.62 um at 53.77%; 57% after placement | floorplan r04 |
-| mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | signoff mutants, commit 348e525 |
-| coverage | 90% of lines and branches | 100%, 100% (four written exclusions) | signoff coverage |
+| cells | about 31,000 planned, 62,000 locked (x1.5 at synthesis) | 65,547 without ABC buffers, 11,068 flops | synthesis r06 |
+| placed setup slack, `func`, slow corner, 5% OCV, ideal clock | no worse than -0.43 ns (5% of the period) | +0.054 ns, TNS 0 | placement r06 |
+| core outline | 3:2 at 54% | 2,710.56 x 1,806.84 um at 53.99%; 58% after placement | floorplan r06 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants, commit 7735491 |
+| coverage | 90% of lines and branches | 100%, 100% (four written exclusions) | signoff coverage, commit 7735491 |
 | setup and hold with OCV, slow; hold at fast | met | after the tree, not routed: setup -0.375 ns, hold -0.170 ns slow and +0.007 ns fast | clock tree r05 |
 | insertion delay and skew of `clk`, slow corner | at most 3.0 ns and 0.6 ns | 4.85 ns and 0.85 ns (stock tree on r03's placement, not the planned trunk) | clock tree r05 |
 | static IR drop per rail | at most 3% | not run | open |
@@ -37,17 +37,19 @@ table gives each target of the block implementation specification with what has 
 | pre-route RC fitted, 500 worst endpoints | within 5% of extracted | not run | open |
 | stage setup margins | derived from this block's runs | not run | open |
 
-The bench and mutant figures come from `.ci/run` in a clean clone of commit 348e525 (`signoff run
-signoff/che.toml --only lock,design,bench,mutants,goals`, 21 minutes for the whole script); coverage from the run on
-commit e94ed0c. The placed slack is with ideal clocks
-and placement parasitics; it says nothing yet of hold or of routed timing. Open items stand in `signoff/pending`
-with their figures; `runs/README.rst` has the runs table and the records.
+The bench, mutant and coverage figures come from `signoff run signoff/che.toml --only
+lock,design,bench,mutants,coverage,goals` on commit 7735491. The bench's twelve runs take about 27 s of CPU back to
+back on an idle machine, but signoff measured 56 s while the flow ran beside it, over the 40 s it asks for. The
+placed slack is with ideal clocks and placement parasitics; it says nothing yet of hold or of routed timing. Open
+items stand in `signoff/pending` with their figures; `runs/README.rst` has the runs table and the records.
 
 Known weaknesses, found by reasoning or by the bench's authors and not covered by a check:
 
-- Three mutants cannot reach a port and survive: a history write-data select that always repeats the same value,
-  a lane's partial-sum bit 7 (the largest 4-chip partial sum of the long code's pair structure is 126), and the
-  context's second in-flight record, which a job and a save never need in the same cycle.
+- Some mutants cannot reach a port and survive, each drawn in one of the runs: a lane's partial-sum bit 7 (the
+  largest 4-chip partial sum of the long code's pair structure is 126), a history write-data select that always
+  repeats the same value, the context's second in-flight record, which a job and a save never need in the same
+  cycle, and the scheduler's table-entry register reloading outside its write cycle, which holds the same value
+  because the slave allows one context access at a time; the prover does not settle the last one.
 - When the crossing FIFO's read side is reset, its valid and data fall asynchronously into core flops (the sample
   buffer's holding register). The frame position is dropped two cycles later, so no word is used, but sign-off does
   not judge reset-domain crossings.
