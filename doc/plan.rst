@@ -289,7 +289,8 @@ From the beat that carries the last chip of an uncontended user slot to the last
    * - total (limit 1,200)
      - 1,138 (1,152)
 
-The bench measures 1,152 cycles on a rebuilt slot, which matches the table.
+The bench measures 1,154 cycles on a rebuilt slot at commit 7735491; the two cycles over the table come from the
+register stages added for placed timing (the estimate sum and the tap output's input stage).
 
 Floorplan
 ---------
