@@ -198,7 +198,8 @@ ci: flow-ci
 # SIGN-OFF
 # The level is built through every stage, then judged by the sign-off run and the project's own checks. A failed
 # check does not stop the others, so that one run reports every result, and the target fails at the end if any
-# did. Only SIGNOFF PASS counts as passed, since an open verdict also exits with 0.
+# did. Only SIGNOFF PASS counts as passed, since an open verdict also exits with 0. The clock tree is measured on
+# the routed database with its extracted parasitics.
 STAGES := setup synth floorplan scan pdn global_place place stitch cts global_route route gds
 OWN_CHECKS := check-scan check-reset check-cells check-floorplan check-clock rc-fit stage-margins
 
@@ -220,7 +221,8 @@ signoff:
 	  | tee build/signoff/full.log || true; \
 	tail -1 build/signoff/full.log | grep -q "^SIGNOFF PASS" || failed=" signoff"; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/5_dpl.odb || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/5_dpl.odb CLOCK_ODB=$(FINAL_ODB) \
+	    CLOCK_SPEF=$(BUILD)/6_final.spef || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"

@@ -438,7 +438,11 @@ channel that SRAM clock pins face.
 - The trunk lines carry only feeders placed beside their buffers, so they stay fast.
 - Registers are grouped at most eight to a tap (sg13g2_buf_4), which drives them directly, because Liberty's fanout
   limit of 8 binds the clock too. Each SRAM clock pin has a tap of its own in front of the middle of its pin edge.
-- Taps that arrive early are padded with sg13g2_buf_4 to within 0.3 ns of the latest.
+- Taps that arrive early are padded with sg13g2_buf_4 to within 0.3 ns of the latest. The arrivals are taken
+  with clock wires estimated at Metal4's resistance and capacitance, and global and detailed routing keep every
+  clock net on Metal4 and Metal5, so that the balance holds after routing. Run r09 balanced on the platform's
+  clock estimate (2.49 ohm/um, a mix of lower layers) while its long lines routed on Metal4 and Metal5 at about
+  0.65 ohm/um: the spread grew from 0.336 ns after the tree to 1.028 ns extracted.
 - The tree builder makes only the small ``clk_sample`` tree in the southwest.
 
 The latest sinks are C4's far-east history read registers, about 4.2 mm of route from the pin. The insertion delay

@@ -19,7 +19,16 @@ set_multicycle_path 2 -setup -to $axi_outputs
 set_multicycle_path 1 -hold -to $axi_outputs
 
 # SCAN PORTS
-# Scan data moves only while scan_en is high, which this mode holds low, so the chain ends carry no functional path.
-set_false_path -from [get_ports {scan_in[*]}]
-# The chip reads scan_out only in shift mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan data moves only while scan_en is high, which this mode holds low, so no functional path starts at scan_in.
+# The ports still get budgets, from the clock of their chain as in shift, so that every port is constrained in
+# every mode and the flow's hold repair, run with the test inputs free, sees the chain ends at this period.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max 4.0 $core_scan_in
+set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_output_delay {*}$core_clock -max 4.0 $core_scan_out
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_input_delay {*}$sample_clock -max 4.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$sample_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$sample_clock -max 4.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$sample_clock -min 0.0 [get_ports {scan_out[7]}]

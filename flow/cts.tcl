@@ -45,16 +45,8 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 
-# Hold buffers come from the hold list alone, and the larger buffers are barred while they are placed.
-set larger_buffers {}
-foreach cell [get_lib_cells */sg13g2_buf_*] {
-  if {[get_name $cell] ni $cells(hold)} { lappend larger_buffers [get_name $cell] }
-}
-unset_dont_use $cells(hold)
-set_dont_use [lsort -unique $larger_buffers]
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
-unset_dont_use [lsort -unique $larger_buffers]
-set_dont_use $cells(dont_use)
+# Hold is repaired with the test inputs free (flow/open.tcl), so that the scan paths of shift are repaired too.
+repair_hold 0.05
 
 detailed_placement
 optimize_mirroring

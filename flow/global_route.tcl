@@ -52,8 +52,9 @@ check_placement -verbose
 
 # ROUTING LAYERS
 # Metal2 and Metal3 are derated most, because crowding them slows detailed routing far more than it gains here.
-# The placer never reads these.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# The placer never reads these. Clock nets take Metal4 and Metal5 only, whose resistance the tree was balanced on
+# (flow/open.tcl).
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
@@ -64,6 +65,27 @@ set_global_routing_layer_adjustment Metal5 0.05
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops with an error when overflow remains.
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+
+# REPAIR ON THE GLOBAL ROUTE
+# No repair runs after detailed routing, so slews, loads, setup and hold are repaired here on the global route's
+# parasitics (run r09, repaired last after the tree, ended with 42 slew and 37 capacitance misses at SRAM inputs and
+# missed hold by 0.024 ns). Hold takes a wider margin than after the tree, for the estimate's error. Cells that the
+# legalizer moves are routed again incrementally.
+estimate_parasitics -global_routing
+report_corners global_route_unrepaired
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_hold 0.08
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
+puts "global_route: repaired on the global route"
 
 # ANTENNAS
 repair_antennas $cells(antenna) -iterations 5 -ratio_margin 10

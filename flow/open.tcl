@@ -72,6 +72,25 @@ proc check_supplies {} {
   if {[llength $floating]} { error "[llength $floating] supply pins are unconnected: [lrange $floating 0 9]" }
 }
 
+# HOLD REPAIR
+# Hold buffers come from the hold list alone, and the larger buffers are barred while they are placed. The case
+# analysis on the test inputs is lifted meanwhile, so that the scan paths, which only shift times, are repaired
+# with the functional ones (run r09 missed hold in shift by 0.242 ns at scan_in[1], which func never timed).
+proc repair_hold {margin} {
+  global cells
+  set larger_buffers {}
+  foreach cell [get_lib_cells */sg13g2_buf_*] {
+    if {[get_name $cell] ni $cells(hold)} { lappend larger_buffers [get_name $cell] }
+  }
+  unset_dont_use $cells(hold)
+  set_dont_use [lsort -unique $larger_buffers]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $margin -setup_margin 0.0
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  unset_dont_use [lsort -unique $larger_buffers]
+  set_dont_use $cells(dont_use)
+}
+
 # LIBRARIES
 read_lef $kit(tech_lef)
 read_lef $kit(cell_lef)
@@ -90,4 +109,9 @@ if {[info exists ::env(IN_ODB)]} {
   link_design $::env(TOP)
 }
 source $kit(rc)
+# CLOCK WIRES
+# Clock nets are routed on Metal4 and Metal5 only (global_route.tcl), so they are estimated with Metal4's values.
+# The platform's clock value (2.49 ohm/um) is a mix of lower layers: the taps were balanced on it in run r09, and
+# the routed trunk lines on Metal4 and Metal5 (0.63 and 0.68 ohm/um) then arrived up to 1.0 ns apart.
+set_wire_rc -clock -layer Metal4
 set_dont_use $cells(dont_use)

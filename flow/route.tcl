@@ -11,16 +11,16 @@ proc step_done {step} {
 }
 
 # DETAILED ROUTE
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 step_done "detailed route"
 
 # ANTENNAS
 # A net that still breaks a ratio gets a diode and the changed nets are routed again. Rerouting can push another
 # net just over its ratio (205 against 200 in run r07), so the repair aims 30% under the limit and may take a
-# second round.
+# second and a third round (run r09 kept one net at 325 after two).
 set rounds 0
-while {[check_antennas] && $rounds < 2} {
+while {[check_antennas] && $rounds < 3} {
   repair_antennas $cells(antenna) -iterations 1 -ratio_margin 30
   detailed_route -output_drc $out/route_drc.rpt -verbose 1
   incr rounds

@@ -168,22 +168,23 @@ check_placement -verbose
 check_supplies
 
 # CONSTRAINTS
-# The functional constraints cut the scan ports, so each chain's first scan input and scan_out are timed only in
-# shift, which a second session checks. Here they must be the only unconstrained endpoints.
+# The functional constraints give the scan ports budgets, so every endpoint is constrained now, scan_out included.
+# Only a chain's first scan input may stand unconstrained, where the held scan enable leaves it no timed path from
+# scan_in; shift times it, which a second session checks.
 read_constraints $::env(SDC_FILE)
-set expected {}
+set allowed {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  lappend expected "scan_out\[$chain\]" "[string map {\\ {}} [[lindex $chains($chain) 0] getName]]/SCD"
+  lappend allowed "[string map {\\ {}} [[lindex $chains($chain) 0] getName]]/SCD"
 }
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set report [string trim [sta::redirect_string_end]]
 set found [lmap line [lrange [split $report "\n"] 1 end] { string trim $line }]
-set unexpected [lmap pin $found { expr {$pin in $expected ? [continue] : $pin} }]
-if {[llength $unexpected] || [llength $found] != [llength $expected]} {
-  error "unconstrained endpoints other than the chain ends: [lrange $unexpected 0 9]"
+set unexpected [lmap pin $found { expr {$pin in $allowed ? [continue] : $pin} }]
+if {[llength $unexpected]} {
+  error "unconstrained endpoints in func other than the chains' first scan inputs: [lrange $unexpected 0 9]"
 }
-puts "scan_stitch: the only unconstrained endpoints in func are the [llength $found] chain ends"
+puts "scan_stitch: [llength $found] unconstrained endpoints in func (of the 8 first scan inputs that may be)"
 write_db $out/5_scan.odb
 
 # REPORTS
