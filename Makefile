@@ -26,7 +26,7 @@ export OUT_DIR := $(BUILD)
 export CORNERS
 
 .PHONY: all setup synth floorplan scan pdn global_place place stitch cts global_route route gds views flow-ci \
-  check-floorplan check-shift ci signoff clean
+  check-floorplan check-shift ci signoff clean eco eco-gds
 
 all: place
 
@@ -141,6 +141,20 @@ gds: route
 	$(call stage,gds,$(BUILD)/6_final.def flow/gds.py $(SETUP_DIR)/setup.json,$(BUILD)/6_final.gds,$(GDS_RUN))
 	@grep "^gds: " $(LOGS)/gds.log
 
+# ECO
+# The last repair on the routed database, timed as sign-off times it (flow/eco.tcl): the nets of edited cells are
+# routed again, and the result is written beside the routed database with its own GDS.
+ECO_RUN = IN_ODB=$(BUILD)/6_final.odb $(OPENROAD) -exit -no_init flow/eco_extract.tcl && \
+  IN_ODB=$(BUILD)/6_final.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/eco.tcl
+ECO_GDS_RUN = IN_DEF=$(BUILD)/7_eco.def OUT_GDS=$(BUILD)/7_eco.gds TOP=$(TOP) $(PYTHON_EXE) flow/gds.py
+
+eco: route
+	$(call stage,eco,$(BUILD)/6_final.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_parasitics.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/7_eco.odb $(BUILD)/7_eco.def,$(ECO_RUN))
+	@grep -E "^eco: " $(LOGS)/eco.log
+
+eco-gds: eco
+	$(call stage,eco-gds,$(BUILD)/7_eco.def flow/gds.py $(SETUP_DIR)/setup.json,$(BUILD)/7_eco.gds,$(ECO_GDS_RUN))
+
 # LAYOUT PICTURE
 # runs/placed.png is committed; it is made from the placed database by these two scripts.
 picture: place
@@ -152,11 +166,11 @@ picture: place
 # Abstract, netlists and the constraints of each mode from the final database, then parasitics and a timing model
 # for each corner, each corner in a session of its own so that no view takes another corner's delays.
 VIEWS := $(BUILD)/views
-VIEWS_ODB ?= $(BUILD)/6_final.odb
+VIEWS_ODB ?= $(BUILD)/7_eco.odb
 VIEW_CORNERS ?= slow typ fast
 VIEWS_RUN = IN_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) TOP=$(TOP) $(OPENROAD) -exit -no_init
 
-views: gds
+views: eco-gds
 	@mkdir -p $(VIEWS) $(LOGS)
 	$(VIEWS_RUN) flow/views.tcl > $(LOGS)/views.log 2>&1 || { tail -20 $(LOGS)/views.log; exit 1; }
 	for mode in func shift; do \
@@ -167,12 +181,12 @@ views: gds
 	  CORNERS=$$corner SDC_FILE=flow/che_func.sdc $(VIEWS_RUN) flow/views_corner.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/7_eco.gds $(VIEWS)/$(TOP).gds
 	@grep -h "^views: " $(LOGS)/views*.log
 
 # runs/routed.png is committed; it shows the upper routing metals and the SRAMs of the final GDS.
-picture-routed: gds
-	IN_GDS=$(BUILD)/6_final.gds OUT_PNG=runs/routed.png $(PYTHON_EXE) flow/picture_routed.py
+picture-routed: eco-gds
+	IN_GDS=$(BUILD)/7_eco.gds OUT_PNG=runs/routed.png $(PYTHON_EXE) flow/picture_routed.py
 
 # CI
 CHECK_ODB ?= $(BUILD)/4_gpl.odb
@@ -199,8 +213,8 @@ ci: flow-ci
 # The level is built through every stage, then judged by the sign-off run and the project's own checks. A failed
 # check does not stop the others, so that one run reports every result, and the target fails at the end if any
 # did. Only SIGNOFF PASS counts as passed, since an open verdict also exits with 0. The clock tree is measured on
-# the routed database with its extracted parasitics.
-STAGES := setup synth floorplan scan pdn global_place place stitch cts global_route route gds
+# the final database with its extracted parasitics at the slow corner's capacitance.
+STAGES := setup synth floorplan scan pdn global_place place stitch cts global_route route gds eco eco-gds
 OWN_CHECKS := check-scan check-reset check-cells check-floorplan check-clock rc-fit stage-margins
 
 signoff:
@@ -222,7 +236,7 @@ signoff:
 	tail -1 build/signoff/full.log | grep -q "^SIGNOFF PASS" || failed=" signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/5_dpl.odb CLOCK_ODB=$(FINAL_ODB) \
-	    CLOCK_SPEF=$(BUILD)/6_final.spef || failed="$$failed $$check"; \
+	    CLOCK_SPEF=$(BUILD)/eco_after_slow.spef || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
@@ -233,7 +247,7 @@ clean:
 # OWN CHECKS
 # Each ends on one result line, NAME: PASS or FAIL with its figure. The database checks take the final database
 # unless given another, as in make check-scan SCAN_ODB=build/che/5_scan.odb.
-FINAL_ODB ?= $(BUILD)/6_final.odb
+FINAL_ODB ?= $(BUILD)/7_eco.odb
 GRT_ODB ?= $(BUILD)/5_grt.odb
 SCAN_ODB ?= $(FINAL_ODB)
 CELLS_ODB ?= $(FINAL_ODB)

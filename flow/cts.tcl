@@ -39,14 +39,9 @@ report_clocks cts_built
 
 # TIMING REPAIR
 # As in placement, the case analysis on the test inputs is lifted while repair_design runs, or the scan enable
-# tree, moved aside by the clock buffers, keeps its slow edges.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-
-# Hold is repaired with the test inputs free (flow/open.tcl), so that the scan paths of shift are repaired too.
-repair_hold 0.05
+# tree, moved aside by the clock buffers, keeps its slow edges. Hold is repaired with the test inputs free
+# (flow/open.tcl), so that the scan paths of shift are repaired too.
+repair_all 0.0 0.05
 
 detailed_placement
 optimize_mirroring
@@ -56,9 +51,4 @@ write_db $out/5_cts.odb
 
 # REPORTS
 estimate_parasitics -placement
-report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3
-report_corners cts
-report_clocks cts
+report_stage cts

@@ -73,9 +73,7 @@ global_route -congestion_iterations 50 -congestion_report_file $out/congestion.r
 # legalizer moves are routed again incrementally.
 estimate_parasitics -global_routing
 report_corners global_route_unrepaired
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design_free
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
@@ -95,12 +93,7 @@ write_db $out/5_grt.odb
 
 # REPORTS
 estimate_parasitics -global_routing
-report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3
-report_corners global_route
-report_clocks global_route
+report_stage global_route
 
 # SLACK OF EVERY ENDPOINT
 source flow/slack_dump.tcl

@@ -91,6 +91,30 @@ proc repair_hold {margin} {
   set_dont_use $cells(dont_use)
 }
 
+# SLEWS, LOADS AND SETUP, THEN HOLD
+# The case analysis on the test inputs is lifted while repair_design runs, or the scan enable tree keeps its slow
+# edges. Setup is repaired on the functional mode, hold on both (repair_hold).
+proc repair_design_free {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+proc repair_all {setup_margin hold_margin} {
+  repair_design_free
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_hold $hold_margin
+}
+
+# FILL
+# Plain fill only, because the decap cells break Metal1 spacing (M1.b) in the kit's deck.
+proc place_fill {} {
+  global cells
+  filler_placement $cells(fill)
+  check_placement -verbose
+  check_supplies
+}
+
 # LIBRARIES
 read_lef $kit(tech_lef)
 read_lef $kit(cell_lef)

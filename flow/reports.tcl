@@ -28,3 +28,13 @@ proc report_clocks {stage} {
       $stage $clock [llength $arrivals] $early $late [expr {$late - $early}] $early_pin $late_pin]
   }
 }
+
+# The area, electrical misses, worst paths, corners and clock arrivals of a stage, on the parasitics loaded.
+proc report_stage {stage} {
+  report_design_area
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3
+  report_corners $stage
+  report_clocks $stage
+}

@@ -31,10 +31,7 @@ check_antennas -report_file $out/antenna.rpt
 step_done "antenna repair"
 
 # FILL
-# Plain fill only, because the decap cells break Metal1 spacing (M1.b) in the kit's deck.
-filler_placement $cells(fill)
-check_placement -verbose
-check_supplies
+place_fill
 step_done "fill"
 
 # The database and DEF are written ahead of extraction, which drops the router's patches.

@@ -3,16 +3,18 @@ include = ["signoff/che.limits.toml", "$power_sources"]
 design = "design.json"
 
 # The build folder can be another run's (-D build=build/r09), and the layout an earlier database
-# (-D odb=build/che/5_scan.odb) to run the netlist checks before routing.
+# (-D odb=build/che/5_scan.odb) to run the netlist checks before routing, or the routed database ahead of the ECO
+# (-D odb=build/che/6_final.odb -D gds=build/che/6_final.gds).
 [vars]
 build = "build/che"
-odb = "$build/6_final.odb"
+odb = "$build/7_eco.odb"
+gds = "$build/7_eco.gds"
 power_sources = "$build/power_sources.toml"
 
 [files]
 synth = "$build/1_synth.v"
 odb = "$odb"
-gds = "$build/6_final.gds"
+gds = "$gds"
 
 # The kit's main rules only, as at a release of a block of this size: with the extra rules the deck ran over
 # 100 minutes on run r07's GDS without finishing.
@@ -71,6 +73,12 @@ scheme = "synchroniser"
 from = ["overflow_toggle", "strobe_error_toggle"]
 to = ["u_sample_buffer.u_sync_*.stage1_q"]
 reason = "sample-domain status events, each a level that toggles once per event and is counted on its edge in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_fifo_wr.stage_q[3]"]
+to = ["u_async_fifo.u_sync_wr_reset.stage1_q"]
+reason = "the FIFO's write-side reset, released in clk_sample, is taken into clk by a two-stage synchronizer, so that the read side has seen the write side in reset before it presents words"
 
 [[crossing]]
 scheme = "qualified"
