@@ -100,6 +100,24 @@ Hold, overflow and DRC are not measured before routing (``-``).
      - 0
      - 0 routing violations; 1 antenna net (325 against 200)
      - 71,678, 1.12 mm2; 57.6% placed
+   * - r10
+     - 255c48d, flow 655716c; whole ``make signoff``
+     - GDS and sign-off
+     - -0.579 (flow extraction); -1.222 at sign-off
+     - -4.163 (flow)
+     - +0.039 slow, -0.006 fast; -0.096 shift slow at sign-off
+     - 0
+     - 0 routing violations, sign-off DRC passed; 1 antenna net (325 against 200)
+     - 71,678, 1.12 mm2; 57.6% placed
+   * - r11
+     - 255c48d, flow 22dd9d6 (Metal4 tree, repair on the global route)
+     - detailed route, interrupted
+     - -0.175 at global route
+     - -
+     - +0.189 slow, +0.080 fast at global route
+     - 0
+     - -
+     - as r10
 
 The bench figures of the frozen RTL come from ``signoff run signoff/che.toml --only
 lock,design,bench,mutants,coverage,goals`` on commit 255c48d, the RTL of r08 and r09: array hold 643 cycles, 112
