@@ -90,8 +90,23 @@ global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 step_done "global route"
 
 # DETAILED ROUTE
+# The router can stop on a pin without an access point (DRT-1231) on a net whose wires stayed: the stock ECO flow
+# has met it. Then the wires of every signal net are removed and the whole block is routed again on the kept
+# global route, which costs a full detailed route.
+proc eco_detailed_route {} {
+  global out block
+  if {![catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1} message]} return
+  puts "eco: detailed routing stopped ($message); every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+}
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+eco_detailed_route
 step_done "detailed route"
 
 # ANTENNAS
@@ -138,7 +153,7 @@ while {[check_antennas -report_file $out/eco_antenna_$rounds.rpt] && $rounds < 2
   }
   global_route -end_incremental
   puts "eco: antenna round $rounds, [llength $nets] nets, $added diodes"
-  detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+  eco_detailed_route
   incr rounds
 }
 set violations [detailed_route_num_drvs]
