@@ -265,8 +265,11 @@ check-reset: setup
 check-cells: setup
 	$(OPENROAD) -python -exit flow/check_cells.py $(CELLS_ODB) $(SETUP_DIR) 2>&1 | grep "^cell_lists:"
 
+# The RC fit compares the global route with the routed database of the same netlist, before the ECO edits it.
+ROUTED_ODB ?= $(BUILD)/6_final.odb
+
 rc-fit: setup
-	$(PYTHON) flow/rc_fit.py --routed $(FINAL_ODB) --global-route $(GRT_ODB) --setup $(SETUP_DIR) --work $(BUILD)/rc
+	$(PYTHON) flow/rc_fit.py --routed $(ROUTED_ODB) --global-route $(GRT_ODB) --setup $(SETUP_DIR) --work $(BUILD)/rc
 
 slack-synth: synth
 	$(call stage,slack_synth,$(BUILD)/1_synth.v flow/slack_synth.tcl flow/slack_dump.tcl $(FLOW_TCL) $(SDC),$(BUILD)/slack_synth.tsv,$(SLACK_SYNTH_RUN))
