@@ -26,7 +26,7 @@ export OUT_DIR := $(BUILD)
 export CORNERS
 
 .PHONY: all setup synth floorplan scan pdn global_place place stitch cts global_route route gds views flow-ci \
-  check-floorplan check-shift ci signoff clean eco eco-gds
+  check-floorplan check-shift ci signoff clean eco eco2 eco-gds
 
 all: place
 
@@ -142,18 +142,24 @@ gds: route
 	@grep "^gds: " $(LOGS)/gds.log
 
 # ECO
-# The last repair on the routed database, timed as sign-off times it (flow/eco.tcl): the nets of edited cells are
-# routed again, and the result is written beside the routed database with its own GDS.
-ECO_RUN = IN_ODB=$(BUILD)/6_final.odb $(OPENROAD) -exit -no_init flow/eco_extract.tcl && \
-  IN_ODB=$(BUILD)/6_final.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/eco.tcl
-ECO_GDS_RUN = IN_DEF=$(BUILD)/7_eco.def OUT_GDS=$(BUILD)/7_eco.gds TOP=$(TOP) $(PYTHON_EXE) flow/gds.py
+# The last repair on the routed database, timed as sign-off times it (flow/eco.tcl), in two rounds: the nets of
+# edited cells are routed again, and the second round repairs the first's new cells on their extracted wires. The
+# result is written beside the routed database with its own GDS.
+ECO_ROUND = IN_ODB=$(1) ECO_TAG=$(2) $(OPENROAD) -exit -no_init flow/eco_extract.tcl && \
+  IN_ODB=$(1) ECO_TAG=$(2) OUT_NAME=$(3) SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/eco.tcl
+ECO_TCL := flow/eco.tcl flow/eco_extract.tcl flow/eco_parasitics.tcl flow/reports.tcl $(FLOW_TCL) $(SDC)
+ECO_GDS_RUN = IN_DEF=$(BUILD)/8_eco.def OUT_GDS=$(BUILD)/8_eco.gds TOP=$(TOP) $(PYTHON_EXE) flow/gds.py
 
 eco: route
-	$(call stage,eco,$(BUILD)/6_final.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_parasitics.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/7_eco.odb $(BUILD)/7_eco.def,$(ECO_RUN))
+	$(call stage,eco,$(BUILD)/6_final.odb $(ECO_TCL),$(BUILD)/7_eco.odb $(BUILD)/7_eco.def,$(call ECO_ROUND,$(BUILD)/6_final.odb,eco,7_eco))
 	@grep -E "^eco: " $(LOGS)/eco.log
 
-eco-gds: eco
-	$(call stage,eco-gds,$(BUILD)/7_eco.def flow/gds.py $(SETUP_DIR)/setup.json,$(BUILD)/7_eco.gds,$(ECO_GDS_RUN))
+eco2: eco
+	$(call stage,eco2,$(BUILD)/7_eco.odb $(ECO_TCL),$(BUILD)/8_eco.odb $(BUILD)/8_eco.def,$(call ECO_ROUND,$(BUILD)/7_eco.odb,eco2,8_eco))
+	@grep -E "^eco2?: " $(LOGS)/eco2.log
+
+eco-gds: eco2
+	$(call stage,eco-gds,$(BUILD)/8_eco.def flow/gds.py $(SETUP_DIR)/setup.json,$(BUILD)/8_eco.gds,$(ECO_GDS_RUN))
 
 # LAYOUT PICTURE
 # runs/placed.png is committed; it is made from the placed database by these two scripts.
@@ -166,7 +172,7 @@ picture: place
 # Abstract, netlists and the constraints of each mode from the final database, then parasitics and a timing model
 # for each corner, each corner in a session of its own so that no view takes another corner's delays.
 VIEWS := $(BUILD)/views
-VIEWS_ODB ?= $(BUILD)/7_eco.odb
+VIEWS_ODB ?= $(BUILD)/8_eco.odb
 VIEW_CORNERS ?= slow typ fast
 VIEWS_RUN = IN_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) TOP=$(TOP) $(OPENROAD) -exit -no_init
 
@@ -181,12 +187,12 @@ views: eco-gds
 	  CORNERS=$$corner SDC_FILE=flow/che_func.sdc $(VIEWS_RUN) flow/views_corner.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD)/7_eco.gds $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/8_eco.gds $(VIEWS)/$(TOP).gds
 	@grep -h "^views: " $(LOGS)/views*.log
 
 # runs/routed.png is committed; it shows the upper routing metals and the SRAMs of the final GDS.
 picture-routed: eco-gds
-	IN_GDS=$(BUILD)/7_eco.gds OUT_PNG=runs/routed.png $(PYTHON_EXE) flow/picture_routed.py
+	IN_GDS=$(BUILD)/8_eco.gds OUT_PNG=runs/routed.png $(PYTHON_EXE) flow/picture_routed.py
 
 # CI
 CHECK_ODB ?= $(BUILD)/4_gpl.odb
@@ -214,7 +220,7 @@ ci: flow-ci
 # check does not stop the others, so that one run reports every result, and the target fails at the end if any
 # did. Only SIGNOFF PASS counts as passed, since an open verdict also exits with 0. The clock tree is measured on
 # the final database with its extracted parasitics at the slow corner's capacitance.
-STAGES := setup synth floorplan scan pdn global_place place stitch cts global_route route gds eco eco-gds
+STAGES := setup synth floorplan scan pdn global_place place stitch cts global_route route gds eco eco2 eco-gds
 OWN_CHECKS := check-scan check-reset check-cells check-floorplan check-clock rc-fit stage-margins
 
 signoff:
@@ -236,7 +242,7 @@ signoff:
 	tail -1 build/signoff/full.log | grep -q "^SIGNOFF PASS" || failed=" signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/5_dpl.odb CLOCK_ODB=$(FINAL_ODB) \
-	    CLOCK_SPEF=$(BUILD)/eco_after_slow.spef || failed="$$failed $$check"; \
+	    CLOCK_SPEF=$(BUILD)/eco2_after_slow.spef || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
@@ -247,7 +253,7 @@ clean:
 # OWN CHECKS
 # Each ends on one result line, NAME: PASS or FAIL with its figure. The database checks take the final database
 # unless given another, as in make check-scan SCAN_ODB=build/che/5_scan.odb.
-FINAL_ODB ?= $(BUILD)/7_eco.odb
+FINAL_ODB ?= $(BUILD)/8_eco.odb
 GRT_ODB ?= $(BUILD)/5_grt.odb
 SCAN_ODB ?= $(FINAL_ODB)
 CELLS_ODB ?= $(FINAL_ODB)

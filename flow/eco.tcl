@@ -4,8 +4,13 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 
-# The ECO runs alone after routing, so it takes eight threads, as detailed routing does.
+# The ECO runs alone after routing, so it takes eight threads, as detailed routing does. It runs in two rounds
+# (Makefile, stages eco and eco2): the second reads the first's database, extracted again, so that the cells that
+# the first inserted are repaired on their routed wires. ECO_TAG names a round's parasitics, diodes and reports,
+# OUT_NAME its database.
 set_thread_count 8
+set tag $::env(ECO_TAG)
+set out_name $::env(OUT_NAME)
 set started [clock seconds]
 proc step_done {step} {
   puts "eco: $step done at [expr {[clock seconds] - $::started}] s"
@@ -57,8 +62,8 @@ proc changed_nets {before} {
   return [lsort -unique $nets]
 }
 
-read_extracted eco_before
-report_corners eco_before
+read_extracted ${tag}_before
+report_corners ${tag}_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 step_done "extraction"
 
@@ -68,6 +73,20 @@ step_done "extraction"
 remove_fillers
 global_route -start_incremental
 set before [snapshot]
+
+# A diode of an earlier round that pushed its net over the fanout limit of 8 comes out: in run r12 the first
+# round put a diode beside every gate of six nets, and their buffers then drove 16 pins and up to 297 fF. The
+# repair below and the antenna loop then treat those nets again.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match eco*_diode_* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 9} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "eco: $removed diodes of an earlier round removed from nets over the fanout limit"
 
 repair_all 0.02 0.03
 detailed_placement
@@ -86,7 +105,7 @@ foreach name $changed {
   }
 }
 puts "eco: [llength $changed] nets changed, $destroyed routed wires removed"
-global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $out/congestion_$tag.rpt
 step_done "global route"
 
 # DETAILED ROUTE
@@ -94,15 +113,15 @@ step_done "global route"
 # has met it. Then the wires of every signal net are removed and the whole block is routed again on the kept
 # global route, which costs a full detailed route.
 proc eco_detailed_route {} {
-  global out block
-  if {![catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1} message]} return
+  global out block tag
+  if {![catch {detailed_route -output_drc $out/${tag}_drc.rpt -verbose 1} message]} return
   puts "eco: detailed routing stopped ($message); every signal net is routed again"
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $out/${tag}_drc.rpt -verbose 1
 }
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -112,36 +131,42 @@ step_done "detailed route"
 # ANTENNAS
 # repair_antennas judges a net on its global route, so a net that only its detailed route puts over a ratio can be
 # left with no diode: run r10 kept _013951_ at 325 against 200 through two rounds that inserted nothing for it.
-# Here every gate on a net that check_antennas still reports gets a diode beside it, and the net is routed again.
-proc antenna_nets {report} {
-  set nets {}
+# Here each gate pin that check_antennas reports as violated gets a diode beside it, and its net is routed again.
+# Run r12's first round put a diode beside every gate of each net, which broke the fanout limit on six nets.
+proc antenna_pins {report} {
+  set pins {}
   set handle [open $report r]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^Net: (\S+)} $line - name]} { lappend nets $name }
+    if {[regexp {^Net: (\S+)} $line - net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line - pin]} continue
+    if {[string match "*(VIOLATED)*" $line]} { dict set pins $pin $net }
   }
   close $handle
-  return [lsort -unique $nets]
+  return $pins
 }
 
 set diode_master [[ord::get_db] findMaster [lindex $cells(antenna) 0]]
 set rounds 0
-while {[check_antennas -report_file $out/eco_antenna_$rounds.rpt] && $rounds < 2} {
-  set nets [antenna_nets $out/eco_antenna_$rounds.rpt]
-  if {![llength $nets]} { error "eco: check_antennas reports violations but $out/eco_antenna_$rounds.rpt names no net" }
+while {[check_antennas -report_file $out/${tag}_antenna_$rounds.rpt] && $rounds < 2} {
+  set pins [antenna_pins $out/${tag}_antenna_$rounds.rpt]
+  if {![dict size $pins]} {
+    error "eco: check_antennas reports violations but $out/${tag}_antenna_$rounds.rpt names no violated pin"
+  }
   global_route -start_incremental
   set before [snapshot]
   set added 0
-  foreach name $nets {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-      lassign [$iterm getAvgXY] - x y
-      set diode [odb::dbInst_create $block $diode_master "eco_diode_${rounds}_$added"]
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $net
-      incr added
-    }
+  dict for {name net_name} $pins {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]] }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL"} { error "eco: antenna report names $name, which the database does not hold" }
+    lassign [$iterm getAvgXY] - x y
+    set diode [odb::dbInst_create $block $diode_master "${tag}_diode_${rounds}_$added"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr added
   }
   global_connect
   detailed_placement
@@ -152,26 +177,26 @@ while {[check_antennas -report_file $out/eco_antenna_$rounds.rpt] && $rounds < 2
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
-  puts "eco: antenna round $rounds, [llength $nets] nets, $added diodes"
+  puts "eco: antenna round $rounds, $added violated pins, $added diodes"
   eco_detailed_route
   incr rounds
 }
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after detailed routing"
-check_antennas -report_file $out/eco_antenna.rpt
+check_antennas -report_file $out/${tag}_antenna.rpt
 step_done "antenna repair"
 
 # FILL
 place_fill
-write_db $out/7_eco.odb
-write_def $out/7_eco.def
+write_db $out/$out_name.odb
+write_def $out/$out_name.def
 step_done "write"
 
 # REPORTS
 # The database is written, so the extraction can change its wires now.
-write_extracted eco_after
-read_extracted eco_after
-report_stage eco
+write_extracted ${tag}_after
+read_extracted ${tag}_after
+report_stage $tag
 step_done "extraction"
 
 if {$violations} { error "$violations routing violations remain" }

@@ -3,5 +3,5 @@ source flow/eco_parasitics.tcl
 
 # The routed database is extracted in this session alone and is not written back (flow/eco.tcl).
 set_thread_count 8
-write_extracted eco_before
-puts "eco_extract: [file join $out eco_before.spef] and its corner copies written"
+write_extracted $::env(ECO_TAG)_before
+puts "eco_extract: [file join $out $::env(ECO_TAG)_before.spef] and its corner copies written"

@@ -7,8 +7,8 @@ design = "design.json"
 # (-D odb=build/che/6_final.odb -D gds=build/che/6_final.gds).
 [vars]
 build = "build/che"
-odb = "$build/7_eco.odb"
-gds = "$build/7_eco.gds"
+odb = "$build/8_eco.odb"
+gds = "$build/8_eco.gds"
 power_sources = "$build/power_sources.toml"
 
 [files]
