@@ -29,6 +29,15 @@ sdc = ["flow/che_func.sdc"]
 name = "shift"
 sdc = ["flow/che_shift.sdc"]
 
+# In func the scan ports carry the chip's functional budget for test pins: the chains do not shift, scan_in is
+# held out of every capture by scan_en, and scan_out is a register's output. The specification budgets them in
+# shift only; this entry gives func the same window as the SDC (flow/che_func.sdc, scan ports).
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # The sources are where the chip's TopMetal2 straps cross the TopMetal1 straps, in the included file.
 [power]
 workload = "test=workload"
