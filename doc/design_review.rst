@@ -89,15 +89,17 @@ column names the bench run (``+test=NAME`` of ``tb/che_tb.sv``) or the flow step
        3.2 ns of insertion.
      - minor
      - Each channel's history registers have their own clock gate, fed from the trunk.
-     - ``make check-clock`` (``flow/check_clock_tree.tcl``). Run r09 after the tree: insertion 2.669 ns, skew
-       0.336 ns; routed and extracted: insertion 2.198 ns, skew 1.028 ns, which misses the skew target (see
-       the r09 record).
+     - ``make check-clock`` (``flow/check_clock_tree.tcl``). Run r12, with the taps balanced on Metal4 wire RC:
+       insertion 2.200 ns and spread 0.370 ns after the tree; routed, after the first ECO round and extracted at
+       the slow corner's capacitance, insertion 2.322 ns and skew 0.553 ns (PASS). Run r09, balanced on the
+       placement estimate, had 1.028 ns routed.
    * - 12
      - SRAM input hold is about 0.95 ns at expected slews, so each input needs about 0.7 ns of added delay.
      - minor
      - 760 to 1,400 hold cells are carried in the instance and area budgets.
-     - Hold at the slow and fast corners at sign-off. Run r09 after the flow's extraction: hold +0.016 ns slow and
-       -0.025 ns fast; the sign-off timing run is listed in ``signoff/pending``.
+     - Hold at the slow and fast corners at sign-off. Run r12 at sign-off: hold met in ``func`` and ``shift`` at
+       every corner, worst +0.030 ns at the fast corner; 416 cells of the hold list alone, and more from the
+       shared lists (``make check-cells``).
    * - 13
      - The kit's fast SRAM view is fast_1p32V_m55C, not m40C.
      - minor

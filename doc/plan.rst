@@ -442,7 +442,9 @@ channel that SRAM clock pins face.
   with clock wires estimated at Metal4's resistance and capacitance, and global and detailed routing keep every
   clock net on Metal4 and Metal5, so that the balance holds after routing. Run r09 balanced on the platform's
   clock estimate (2.49 ohm/um, a mix of lower layers) while its long lines routed on Metal4 and Metal5 at about
-  0.65 ohm/um: the spread grew from 0.336 ns after the tree to 1.028 ns extracted.
+  0.65 ohm/um: the spread grew from 0.336 ns after the tree to 1.028 ns extracted. Run r12, balanced on Metal4,
+  had 0.370 ns after the tree, 0.324 ns at global route and 0.553 ns routed and extracted at the slow corner's
+  capacitance.
 - The tree builder makes only the small ``clk_sample`` tree in the southwest.
 
 The latest sinks are C4's far-east history read registers, about 4.2 mm of route from the pin. The insertion delay
@@ -512,3 +514,25 @@ that lies within spacing of the halo's edge. In r06 this removed 31 stacks on th
 TH2/TH3, which left about 800 um of Metal1 feeding those rails and set the worst drop of that grid. The drops were
 computed with the kit's layer resistances, as sign-off uses them. The chip's own TopMetal2 drop adds to these
 figures and belongs to the chip's share of the supply.
+
+Sign-off on run r12 read 74.8 mW on the workload run at the typical corner (clock 25.0 mW) and a static drop of
+0.169% on VDD and 0.221% on VSS from the 266 feed points of each rail.
+
+Timing closure after routing
+----------------------------
+
+Setup reads about 0.6 ns worse at global route than after the tree, so slews, loads, setup and hold are repaired
+on the global route's parasitics, and the moved cells are routed again incrementally (run r12: -0.723 ns before,
+-0.175 ns after). Sign-off extracts the routed layout with the kit's rules and scales capacitance by 1.12 at the
+slow corner, which the flow's own extraction at nominal capacitance does not: on r10 the flow read -0.579 ns and
+sign-off -1.222 ns. The ECO stage therefore extracts as sign-off does, in a session of its own (extraction in the
+editing session turned the router's patches into wires that detailed routing then refused), and its figure
+equalled sign-off's on r10 and on r12.
+
+The ECO repairs on that extraction: repair_design with the test inputs free, repair_timing for setup with a
+0.02 ns margin, hold with 0.03 ns; it then legalizes, removes the wires of every net whose pins changed or moved,
+routes them again and gives each gate pin that check_antennas still reports a diode beside it. A second round
+repeats this on a new extraction of the first round's database. On r12 the first round took setup from -0.933 to
+-0.827 ns and the second to -0.792 ns; the buffers that each round inserts have no parasitics while it repairs,
+so the resizer takes sg13g2_buf_1 for them, and those buffers set the worst path after rerouting. Barring the
+two smallest buffers during the ECO's repair, and buffering each SRAM input at its pin, are the next changes.

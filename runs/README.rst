@@ -118,7 +118,16 @@ Hold, overflow and DRC are not measured before routing (``-``).
      - 0
      - -
      - as r10
+   * - r12
+     - 255c48d, flow 4427d13 (ECO on the routed database); second ECO round b3ef361
+     - GDS of the first ECO round and sign-off; second ECO round
+     - -0.827 at sign-off (first round); -0.792 after the second, flow extraction as sign-off extracts
+     - -1.749 at sign-off; -1.471 after the second round
+     - +0.145 slow, +0.030 fast at sign-off, both modes
+     - 0
+     - 0 routing violations; sign-off DRC, LVS, antenna and routing passed
+     - 71,677 logic cells, 57.59% placed
 
-The bench figures of the frozen RTL come from ``signoff run signoff/che.toml --only
-lock,design,bench,mutants,coverage,goals`` on commit 255c48d, the RTL of r08 and r09: array hold 643 cycles, 112
-users a slot, latency 1,155 cycles, C = 4, mutants 29 of 30 and 19 of 20, coverage 99.6% of lines and branches.
+The bench figures of the frozen RTL come from the whole sign-off of run r12 (the RTL of commit 255c48d, as in r08
+to r11): array hold 643 cycles, 112 users a slot, latency 1,155 cycles, C = 4, mutants 29 of 30 and 19 of 20,
+coverage 99.6% of lines and branches.

@@ -9,48 +9,70 @@ history) and a 32-bit AXI4-Lite port for configuration.
 
 ![routed che: Metal4 orange, Metal5 red, TopMetal1 supply straps grey, SRAMs blue](runs/routed.png)
 
-Routed layout of run r09 (RTL of commit 255c48d, flow of commit 0d35fd8): the upper routing
-metals, the supply straps and the ten SRAMs, with the 140 um routing corridor between the two SRAM columns. The
-placement of the same run, with flops coloured by unit, is in `runs/placed.png`.
+Routed layout of run r12 after its first ECO round (RTL of commit 255c48d, flow of commit 4427d13): the upper
+routing metals, the supply straps and the ten SRAMs, with the 140 um routing corridor between the two SRAM columns.
+The placement, with flops coloured by unit, is in `runs/placed.png`.
 
 ## Status
 
-The block is **not signed off**. RTL freeze holds from commit 255c48d, and the outline is fixed from its synthesized
-area: a 3:2 core of 2,755.68 x 1,837.08 um at 53.86%, die 2,796.00 x 1,882.44 um (arithmetic in `doc/plan.rst`,
-Floorplan). Run r09 took the frozen netlist through placement, scan stitching, the designed clock tree, global
-routing without overflow, detailed routing and GDS. Sign-off ran on it in part (the layout, netlist and timing checks); DRC, LVS,
-gate-level simulation, power and IR drop did not fit in the time left after routing, and no whole `make signoff` run
-with `--record` has been made yet. The netlist checks could not read r09's netlist, because the clock trunk gave its
-buffers and their nets one name; the flow is fixed since, but not yet run. Setup misses by 1.28 ns after extraction
-and the clock spread is 1.03 ns against 0.6 ns, both because the taps were balanced on the placement estimate of
-the clock wires (record `runs/r09_frozen_rtl_routed.rst`).
+The block is **not signed off**: setup misses by 0.79 to 0.83 ns on five endpoints, and SRAM pins break the slew
+and capacitance limits. RTL freeze holds from commit 255c48d, and the outline is fixed from its synthesized area: a
+3:2 core of 2,755.68 x 1,837.08 um at 53.86%, die 2,796.00 x 1,882.44 um (arithmetic in `doc/plan.rst`,
+Floorplan).
+
+Run r12 built the frozen RTL from an empty build folder through every stage by `make signoff` (3 h 23 min of
+stages, times in `runs/r12_eco_signoff.rst`) and ran the whole sign-off on the GDS of its first ECO round, in `func`
+and `shift` at every corner. That run (flow of commit 4427d13, sign-off configuration of the same commit) passed 26
+checks, among them DRC (the kit's main rules), LVS, antenna, routing, gate-level simulation, equivalence,
+crossings, power (74.8 mW) and IR drop; it left slack and electrical open and failed `sdc` on the scan ports'
+`func` window, which the configuration now budgets (commit 23fe8c3; `signoff run --only sdc` then passed 21 of 21
+on the same database). Its verdict was SIGNOFF FAIL for that reason.
+
+The ECO now runs in two rounds (commit b3ef361). The second round on r12 took the flow's sign-off-equivalent
+extraction from -0.827 to -0.792 ns and left the SRAM slews unchanged (record `runs/r12_eco_signoff.rst`). The
+whole sign-off of that database, with `--record`, was still running when these figures were written; the row for
+it in the targets table says so.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| chips per cycle per delay (C) | 3 to 4 | 4 | bench, run `workload`, commit 255c48d |
-| array hold of a user slot | at most 2,560/C + 20 = 660 cycles | 643 cycles | bench, run `workload`, commit 255c48d |
-| users served in a slot, sustained | at least 112 | 112 | bench, run `workload`, commit 255c48d |
-| last chip to last tap beat, uncontended | at most 1,200 cycles | 1,155 cycles | bench, run `latency`, commit 255c48d |
-| cells | about 31,000 planned, 62,000 locked (x1.5 at synthesis) | 71,678 without ABC buffers, 11,516 flops | synthesis, run r09 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants, commit 255c48d |
-| coverage | 90% of lines and branches | 99.6%, 99.6% (four written exclusions) | signoff coverage, commit 255c48d |
-| core outline, utilization of the placed design | 3:2 at 54% | 2,755.68 x 1,837.08 um at 53.86%; 57.60% placed | `check_floorplan.py`, run r09 |
-| setup and hold with OCV, slow; hold at fast | met | `func` setup -1.278 ns (92 endpoints, worst into SB2's write enable), hold -0.024 ns fast (10 endpoints); `shift` hold -0.242 ns slow (3 endpoints); 3,614 clock nets without parasitics | signoff slack, run r09 |
-| insertion delay and skew of `clk`, slow corner | at most 3.0 ns and 0.6 ns | 2.198 ns and 1.028 ns routed and extracted; 2.669 ns and 0.336 ns after the tree | `make check-clock`, run r09 |
-| static IR drop per rail | at most 3% | estimate 0.28% VDD, 0.24% VSS at 256 mW on the r06 placement; sign-off not run | grid sizing, plan section Power grid |
-| no instance outside the cell lists | none | none of 569,627 instances | `make check-cells`, run r09 |
-| pre-route RC fitted, 500 worst endpoints | within 5% of extracted | 24 of 500 with the fit, 125 with the platform's values (r09); 499 of 500 on r07's database | `make rc-fit`, runs r09 and r07 |
-| stage setup margins | derived from this block's runs | synthesis 6.17, placement 1.82, clock tree 1.75, global route 1.48 ns | `make stage-margins`, run r09 |
-| scan shift through the eight chains | every chain shifts in its length | passed on r06's stitched netlist; r09's netlist refused by Icarus (cell and net of one name) | `make check-scan` |
-| no control output unknown after reset (four-state Icarus) | none | none in 2,733 cycles after each reset | `make check-reset`, commit 255c48d |
+| chips per cycle per delay (C) | 3 to 4 | 4 | signoff bench, run r12 |
+| array hold of a user slot | at most 2,560/C + 20 = 660 cycles | 643 cycles | signoff bench, run r12 |
+| users served in a slot, sustained | at least 112 | 112 | signoff bench, run r12 |
+| last chip to last tap beat, uncontended | at most 1,200 cycles | 1,155 cycles | signoff bench, run r12 |
+| cells | about 31,000 planned, 62,000 locked (x1.5 at synthesis) | 71,677 logic cells without ABC buffers, 11,516 flops; 147,191 synthesized with ABC buffers | synthesis and `check-cells`, run r12 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30 (96.7%), 19 of 20 (95%) | signoff mutants, run r12 |
+| coverage | 90% of lines and branches | 99.6% of lines (1,368 of 1,373) and 99.6% of branches (552 of 554), four written exclusions | signoff coverage, run r12 |
+| core outline, utilization of the placed design | 3:2 at 54% | 2,755.68 x 1,837.08 um at 53.86%; 57.59% placed | `check-floorplan`, run r12 |
+| setup with OCV, slow; hold at every corner | met | `func` setup -0.827 ns slow (5 of 23,863 endpoints, 1.749 ns in all); hold met in both modes (worst +0.030 ns, `shift` fast) | signoff slack, run r12 first ECO round |
+| setup after the second ECO round | met | -0.792 ns, TNS -1.471 ns (the flow's extraction as sign-off extracts; equal to sign-off's figure on r10 and on r12's first round) | `flow/eco.tcl` report, run r12 |
+| slew and capacitance limits | met | 18 slew misses slow (worst SB2 A_DIN[34] 0.932 ns against 0.595), 25 capacitance misses (worst 364.4 fF against 300; SRAM A_DOUT up to 76.6 fF against 64) | signoff electrical, run r12 first ECO round |
+| DRC, LVS, antenna, routing | clean | passed: DRC main rules 3 of 3, LVS 11 of 11, antenna, routing 6 of 6 | signoff, run r12 first ECO round |
+| gate-level simulation, equivalence | pass | gatesim 24 of 24, equiv 6 of 6 | signoff, run r12 first ECO round |
+| power | within the budget | 74.8 mW on the workload run at the typical corner (clock 25.0 mW) | signoff power, run r12 first ECO round |
+| static IR drop per rail | at most 3% | VSS 0.221% (2.65 mV), VDD 0.169% (2.02 mV), fed at the 266 strap crossings of each rail | signoff ir, run r12 first ECO round |
+| insertion delay and skew of `clk`, slow corner | at most 3.0 ns and 0.6 ns | 2.322 ns and 0.553 ns, routed and extracted (SRAM clock pins 1.907 to 2.181 ns) | `make check-clock`, run r12 first ECO round |
+| no instance outside the cell lists | none | none of 570,769 instances | `make check-cells`, run r12 first ECO round |
+| pre-route RC fitted, 500 worst endpoints | within 5% of extracted | missed: 477 of 500 within 5% with the fit (worst 10.3% at u_scheduler.repeated_part_q[9]), 410 with the platform's values (worst 15.1%); r09 had 24 | `make rc-fit`, run r12 |
+| stage setup margins | derived from this block's runs | synthesis 6.41, placement 1.55, clock tree 1.25, global route 1.55 ns (PASS, on the flow's extraction of the routed database before the ECO) | `make stage-margins`, run r12 |
+| scan shift through the eight chains | every chain shifts in its length | all 8 chains, 11,516 flops, 128 bits each | `make check-scan`, run r12 final netlist |
+| no control output unknown after reset (four-state Icarus) | none | none of 9 control outputs in 2,733 cycles after each reset | `make check-reset`, run r12 |
+| whole sign-off of the second ECO round, recorded | SIGNOFF PASS | not finished at this commit | `signoff run signoff/che.toml --record`, commit 23fe8c3 on run r12's 8_eco |
 
 Open items stand in `signoff/pending` with their figures; `runs/README.rst` has the runs table and a record of each
-run. Not run on r09 in this session: DRC, LVS, gate-level simulation, power, IR drop, and
-the crossings, equivalence and structure checks. On r07's GDS, LVS passed and routing, placement, macros and grid
-passed.
+run.
 
 Known weaknesses, found by reasoning, by the bench's authors or by the runs, and not covered by a check:
 
+- The ECO repairs on extracted parasitics, and a net that its repair creates has none until it is routed, so the
+  resizer takes the smallest buffer for it. In r12 both rounds inserted sg13g2_buf_1 drivers that, once routed,
+  carried 238 to 297 fF with slews of 1.4 to 1.8 ns, and these set the worst setup path each time. The repair
+  then read +0.021 and -0.020 ns, and the routed result -0.827 and -0.792 ns. Not yet tried: barring the two
+  smallest buffers while the ECO repairs, or sizing each new buffer on its routed load in a further round.
+- The last buffer of each SB2 data input drives about 375 fF of routed wire; repair_design on the global route
+  judged these nets on its estimate and the ECO's repair_design did not buffer them on the extraction. A slew
+  margin for repair at the global route, or buffers placed at the SRAM pins, are not yet tried.
+- Detailed routing and its antenna rounds take most of a run: 5,385 s in routing and 4,398 s in the first ECO
+  round of r12, each antenna round about 15 to 20 minutes.
 - Two mutants survive and are drawn in the runs: a lane's partial-sum bit 7 (the largest 4-chip partial sum of the
   long code's pair structure is 126) and the scheduler's table-entry register reloading outside its write cycle,
   which holds the same value because the slave allows one context access at a time; the prover does not settle the
@@ -59,14 +81,6 @@ Known weaknesses, found by reasoning, by the bench's authors or by the runs, and
   synchronizers' two stages and the timing argument in `doc/interface.rst` (Resets).
 - The bench's timing figures come from the ports only: the array hold is the spacing of packets inside a burst.
 - The bench's twelve runs take about 65 s under load, over the 40 s that signoff asks for, which slows mutants.
-- The post-processor's operand paths run from the channels to registers that the placer spreads into the logic
-  column; they were the worst setup paths after routing in run r07.
-- The clock tree is balanced with the placement estimate of clock wires, so the long trunk lines, routed on upper
-  metals, come out faster than estimated and the spread grows after routing (0.336 ns after the tree, 1.028 ns
-  extracted in r09). The same mismatch puts most of the 500 worst endpoints outside 5% in the RC correlation.
-- After routing no electrical repair runs: r09 has 42 slew and 37 capacitance misses (SRAM inputs and long data
-  nets) and one fanout of 13.
-- One antenna net is left after two repair rounds in r09.
 
 ## Layout of the repository
 
@@ -76,7 +90,8 @@ Known weaknesses, found by reasoning, by the bench's authors or by the runs, and
   `model/gen_cases.py` writes from the reference model `model/che_model.py`.
 - `flow/`: set-up (`setup.py`, `cell_lists.tsv`), constraints by mode (`che_func.sdc`, `che_shift.sdc`,
   `che_common.sdc`), one Yosys or OpenROAD script a stage (synthesis, floorplan, scan flops, power grid, placement,
-  scan stitching, clock trunk and tree, global route, route with antenna repair and fill, GDS), hand-off views, and
+  scan stitching, clock trunk and tree, global route, route with antenna repair and fill, GDS, two ECO rounds on the
+  routed database with their GDS), hand-off views, and
   the project's own checks (`check_floorplan.py`, `check_clock_tree.tcl`, `check_cells.py`, `scan_shift.py`,
   `four_state_reset.py`, `rc_fit.py`, `stage_margins.py`, `power_sources.py`).
 - `signoff/`: the sign-off configuration, the specification's locked limits and the pending items.
@@ -100,7 +115,8 @@ It runs the flow through global placement with the floorplan and shift-mode cons
 `signoff run signoff/che.toml --only lock,design,bench,mutants,coverage,goals` and `signoff run signoff/che.toml
 --early` on the placed database.
 
-`make gds` builds the level to GDS; `make signoff` builds it and then runs the sign-off command with `--record` and
+`make gds` builds the level to GDS and `make eco-gds` adds the two ECO rounds (`build/che/8_eco.gds`, the layout
+that sign-off reads); `make signoff` builds it and then runs the sign-off command with `--record` and
 the own checks (`check-scan`, `check-reset`, `check-cells`, `check-floorplan`, `check-clock`, `rc-fit`,
 `stage-margins`), and prints how long each stage took. `make views` writes the hand-off views (LEF, Liberty and SPEF
 per corner, netlists, the SDC of each mode, GDS) into `build/che/views/`. Every stage writes a checkpoint under
