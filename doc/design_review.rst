@@ -99,7 +99,7 @@ column names the bench run (``+test=NAME`` of ``tb/che_tb.sv``) or the flow step
      - 760 to 1,400 hold cells are carried in the instance and area budgets.
      - Hold at the slow and fast corners at sign-off. Run r12 at sign-off: hold met in ``func`` and ``shift`` at
        every corner, worst +0.030 ns at the fast corner; 416 cells of the hold list alone, and more from the
-       shared lists (``make check-cells``).
+       lists that serve other roles too (``make check-cells``).
    * - 13
      - The kit's fast SRAM view is fast_1p32V_m55C, not m40C.
      - minor

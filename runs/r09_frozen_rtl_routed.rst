@@ -3,7 +3,7 @@ r09: frozen RTL to GDS with the designed clock tree
 
 RTL freeze (commit 255c48d) on the corridor floorplan, the sized power grid, the designed ``clk`` trunk with taps
 driven from it, Metal5 derated 0.05 in global route, and two antenna rounds aiming 30% under the ratio. Built with
-``make gds BUILD=build/r09``; the stage scripts are those of commit 0d35fd8. Stage times on the shared machine:
+``make gds BUILD=build/r09``; the stage scripts are those of commit 0d35fd8. Stage times on the build machine:
 
 .. code-block:: text
 

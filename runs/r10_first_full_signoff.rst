@@ -3,7 +3,7 @@ r10: first whole make signoff, frozen RTL to GDS
 
 The frozen RTL (commit 255c48d) on the flow of commit 655716c: clock trunk and cell names apart, taps balanced on
 the platform's clock wire estimate, electrical repair last after the tree. Built and judged by ``make signoff`` in
-one run from an empty build folder (``-j 8`` for the sign-off command). Stage times on the shared machine:
+one run from an empty build folder (``-j 8`` for the sign-off command). Stage times on the build machine:
 
 .. code-block:: text
 

@@ -5,7 +5,7 @@ The frozen RTL (commit 255c48d) on the flow of commit 4427d13, built and judged 
 build folder: taps balanced on Metal4 wire RC, clock nets on Metal4 and Metal5, repair of slews, setup and hold on
 the global route, scan port budgets in ``func``, three antenna rounds in routing, then the first ECO round
 (``flow/eco.tcl`` of that commit: extraction as sign-off extracts, repair, incremental routing, a diode beside every
-gate of each net that still broke an antenna ratio). Stage times on the shared machine:
+gate of each net that still broke an antenna ratio). Stage times on the build machine:
 
 .. code-block:: text
 
