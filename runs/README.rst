@@ -2,6 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow; the records beside this file give the tool's lines, the diagnosis and the fix.
+``signoff.csv`` is generated: ``signoff run signoff/che.toml --record`` wrote it in the sign-off of run r12's second
+ECO round.
 Slack is ``func`` setup at the slow corner with 5% OCV and 0.26 ns uncertainty, ideal clocks before the tree.
 Hold, overflow and DRC are not measured before routing (``-``).
 

@@ -133,3 +133,35 @@ parasitics during the repair (``wire57445`` 280 fF, slew 1.76 ns; ``fanout57423`
 repair_design of both rounds left the SB2 data inputs as they were: their last buffer drives about 375 fF of
 routed wire. These two causes are open; the next ECO round is to bar the smallest buffers while it repairs and
 to buffer the SRAM inputs at their pins.
+
+Sign-off of the second round
+----------------------------
+
+``signoff run signoff/che.toml --record --out build/signoff/full-eco2 -j 8`` on the second round's database and
+GDS (``build/che/8_eco.odb``, ``8_eco.gds``), configuration of commit 23fe8c3, ``func`` and ``shift`` at every
+corner, about 41 minutes. It wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock design size structure bench placement crossings coverage equiv antenna grid parasitics corners
+         clocks exceptions constrained sdc macros power routing lvs gatesim ir rtl mutants drc goals
+   N/A   frozen rebuilt levels faults record (21 figures written to runs/signoff.csv)
+   OPEN  slack        setup/func/slow -0.79234 ns, 4 of 23,863 endpoints, 1.471 ns in all
+   OPEN  electrical   19 slew misses slow (worst SB2 A_DIN[34] 0.9324 ns, at most 0.5952), 22 capacitance
+                      misses slow (worst _269811_/Y 344.7 fF, at most 300)
+   SIGNOFF OPEN che (not signed off): 27 passed; open: slack, electrical
+
+   power 74.79 mW, IR drop VSS 0.221% (2.66 mV), VDD 0.169% (2.02 mV), hold +0.0315 ns worst
+
+Worst path of each mode and check:
+
+.. code-block:: text
+
+   setup/func/slow   -0.792 ns  u_scheduler.write_member_q[9] -> u_scheduler.extra_drops_q[1]
+                                arrival 10.305, required 9.512
+   hold/func/fast    +0.032 ns  u_postproc.u_hist3.en -> u_postproc.u_hist3.u_macro
+                                arrival 1.204, required 1.172
+   setup/shift/slow  +2.036 ns  rst_n -> u_postproc.weights[119]
+                                arrival 6.138, required 8.174
+   hold/shift/fast   +0.032 ns  u_postproc.u_hist3.en -> u_postproc.u_hist3.u_macro
+                                arrival 1.204, required 1.172

@@ -9,14 +9,14 @@ history) and a 32-bit AXI4-Lite port for configuration.
 
 ![routed che: Metal4 orange, Metal5 red, TopMetal1 supply straps grey, SRAMs blue](runs/routed.png)
 
-Routed layout of run r12 after its first ECO round (RTL of commit 255c48d, flow of commit 4427d13): the upper
+Routed layout of run r12 after its second ECO round (RTL of commit 255c48d, flow of commit b3ef361): the upper
 routing metals, the supply straps and the ten SRAMs, with the 140 um routing corridor between the two SRAM columns.
 The placement, with flops coloured by unit, is in `runs/placed.png`.
 
 ## Status
 
-The block is **not signed off**: setup misses by 0.79 to 0.83 ns on five endpoints, and SRAM pins break the slew
-and capacitance limits. RTL freeze holds from commit 255c48d, and the outline is fixed from its synthesized area: a
+The block is **not signed off**: setup misses by 0.792 ns on four endpoints, and SRAM pins and ECO buffers break
+the slew and capacitance limits. RTL freeze holds from commit 255c48d, and the outline is fixed from its synthesized area: a
 3:2 core of 2,755.68 x 1,837.08 um at 53.86%, die 2,796.00 x 1,882.44 um (arithmetic in `doc/plan.rst`,
 Floorplan).
 
@@ -28,10 +28,11 @@ crossings, power (74.8 mW) and IR drop; it left slack and electrical open and fa
 `func` window, which the configuration now budgets (commit 23fe8c3; `signoff run --only sdc` then passed 21 of 21
 on the same database). Its verdict was SIGNOFF FAIL for that reason.
 
-The ECO now runs in two rounds (commit b3ef361). The second round on r12 took the flow's sign-off-equivalent
-extraction from -0.827 to -0.792 ns and left the SRAM slews unchanged (record `runs/r12_eco_signoff.rst`). The
-whole sign-off of that database, with `--record`, was still running when these figures were written; the row for
-it in the targets table says so.
+The ECO now runs in two rounds (commit b3ef361). The second round, run on r12's first-round database, took setup
+from -0.827 to -0.792 ns and left the SRAM slews unchanged. The whole sign-off of its database and GDS, recorded in
+`runs/signoff.csv` (configuration of commit 23fe8c3, `func` and `shift` at every corner), ended **SIGNOFF OPEN**:
+27 checks passed, and slack and electrical are open with their figures in `signoff/pending`. Unless a row says
+otherwise, the figures below come from that run (record `runs/r12_eco_signoff.rst`).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -43,20 +44,20 @@ it in the targets table says so.
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30 (96.7%), 19 of 20 (95%) | signoff mutants, run r12 |
 | coverage | 90% of lines and branches | 99.6% of lines (1,368 of 1,373) and 99.6% of branches (552 of 554), four written exclusions | signoff coverage, run r12 |
 | core outline, utilization of the placed design | 3:2 at 54% | 2,755.68 x 1,837.08 um at 53.86%; 57.59% placed | `check-floorplan`, run r12 |
-| setup with OCV, slow; hold at every corner | met | `func` setup -0.827 ns slow (5 of 23,863 endpoints, 1.749 ns in all); hold met in both modes (worst +0.030 ns, `shift` fast) | signoff slack, run r12 first ECO round |
-| setup after the second ECO round | met | -0.792 ns, TNS -1.471 ns (the flow's extraction as sign-off extracts; equal to sign-off's figure on r10 and on r12's first round) | `flow/eco.tcl` report, run r12 |
-| slew and capacitance limits | met | 18 slew misses slow (worst SB2 A_DIN[34] 0.932 ns against 0.595), 25 capacitance misses (worst 364.4 fF against 300; SRAM A_DOUT up to 76.6 fF against 64) | signoff electrical, run r12 first ECO round |
-| DRC, LVS, antenna, routing | clean | passed: DRC main rules 3 of 3, LVS 11 of 11, antenna, routing 6 of 6 | signoff, run r12 first ECO round |
-| gate-level simulation, equivalence | pass | gatesim 24 of 24, equiv 6 of 6 | signoff, run r12 first ECO round |
-| power | within the budget | 74.8 mW on the workload run at the typical corner (clock 25.0 mW) | signoff power, run r12 first ECO round |
-| static IR drop per rail | at most 3% | VSS 0.221% (2.65 mV), VDD 0.169% (2.02 mV), fed at the 266 strap crossings of each rail | signoff ir, run r12 first ECO round |
+| setup with OCV, slow; hold at every corner | met | `func` setup -0.792 ns slow (4 of 23,863 endpoints, 1.471 ns in all); hold met in both modes (worst +0.032 ns) | signoff slack, run r12 second ECO round |
+| setup after the first ECO round | met | -0.827 ns, 5 endpoints (sign-off's figure and the flow's extraction as sign-off extracts agree, as on r10) | signoff slack, run r12 first ECO round |
+| slew and capacitance limits | met | 19 slew misses slow (worst SB2 A_DIN[34] 0.932 ns against 0.595), 22 capacitance misses (worst 344.7 fF against 300; SRAM A_DOUT pins over their 64 fF) | signoff electrical, run r12 second ECO round |
+| DRC, LVS, antenna, routing | clean | passed: DRC main rules 3 of 3, LVS 11 of 11, antenna, routing 6 of 6 | signoff, run r12 second ECO round |
+| gate-level simulation, equivalence | pass | gatesim 24 of 24, equiv 6 of 6 | signoff, run r12 second ECO round |
+| power | within the budget | 74.8 mW on the workload run at the typical corner (clock 25.0 mW) | signoff power, run r12 second ECO round |
+| static IR drop per rail | at most 3% | VSS 0.221% (2.66 mV), VDD 0.169% (2.02 mV), fed at the 266 strap crossings of each rail | signoff ir, run r12 second ECO round |
 | insertion delay and skew of `clk`, slow corner | at most 3.0 ns and 0.6 ns | 2.322 ns and 0.553 ns, routed and extracted (SRAM clock pins 1.907 to 2.181 ns) | `make check-clock`, run r12 first ECO round |
 | no instance outside the cell lists | none | none of 570,769 instances | `make check-cells`, run r12 first ECO round |
 | pre-route RC fitted, 500 worst endpoints | within 5% of extracted | missed: 477 of 500 within 5% with the fit (worst 10.3% at u_scheduler.repeated_part_q[9]), 410 with the platform's values (worst 15.1%); r09 had 24 | `make rc-fit`, run r12 |
 | stage setup margins | derived from this block's runs | synthesis 6.41, placement 1.55, clock tree 1.25, global route 1.55 ns (PASS, on the flow's extraction of the routed database before the ECO) | `make stage-margins`, run r12 |
 | scan shift through the eight chains | every chain shifts in its length | all 8 chains, 11,516 flops, 128 bits each | `make check-scan`, run r12 final netlist |
 | no control output unknown after reset (four-state Icarus) | none | none of 9 control outputs in 2,733 cycles after each reset | `make check-reset`, run r12 |
-| whole sign-off of the second ECO round, recorded | SIGNOFF PASS | not finished at this commit | `signoff run signoff/che.toml --record`, commit 23fe8c3 on run r12's 8_eco |
+| whole sign-off, recorded | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, slack and electrical open | `signoff run signoff/che.toml --record`, commit 23fe8c3 on run r12's second ECO round |
 
 Open items stand in `signoff/pending` with their figures; `runs/README.rst` has the runs table and a record of each
 run.
