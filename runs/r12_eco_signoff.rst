@@ -165,3 +165,8 @@ Worst path of each mode and check:
                                 arrival 6.138, required 8.174
    hold/shift/fast   +0.032 ns  u_postproc.u_hist3.en -> u_postproc.u_hist3.u_macro
                                 arrival 1.204, required 1.172
+
+Own checks on the second round's database, run after its sign-off by ``make check-clock`` (with
+``CLOCK_ODB=build/che/8_eco.odb CLOCK_SPEF=build/che/eco2_after_slow.spef``), ``make check-cells`` and ``make
+check-scan``: insertion 2.322 ns and skew 0.553 ns (PASS), all 570,760 instances listed (PASS), eight chains shift
+in their lengths (PASS).

@@ -51,11 +51,11 @@ otherwise, the figures below come from that run (record `runs/r12_eco_signoff.rs
 | gate-level simulation, equivalence | pass | gatesim 24 of 24, equiv 6 of 6 | signoff, run r12 second ECO round |
 | power | within the budget | 74.8 mW on the workload run at the typical corner (clock 25.0 mW) | signoff power, run r12 second ECO round |
 | static IR drop per rail | at most 3% | VSS 0.221% (2.66 mV), VDD 0.169% (2.02 mV), fed at the 266 strap crossings of each rail | signoff ir, run r12 second ECO round |
-| insertion delay and skew of `clk`, slow corner | at most 3.0 ns and 0.6 ns | 2.322 ns and 0.553 ns, routed and extracted (SRAM clock pins 1.907 to 2.181 ns) | `make check-clock`, run r12 first ECO round |
-| no instance outside the cell lists | none | none of 570,769 instances | `make check-cells`, run r12 first ECO round |
+| insertion delay and skew of `clk`, slow corner | at most 3.0 ns and 0.6 ns | 2.322 ns and 0.553 ns, routed and extracted at the slow corner's capacitance (PASS) | `make check-clock`, run r12, each ECO round's database |
+| no instance outside the cell lists | none | none of 570,760 instances (PASS) | `make check-cells`, run r12 second ECO round (570,769 after the first) |
 | pre-route RC fitted, 500 worst endpoints | within 5% of extracted | missed: 477 of 500 within 5% with the fit (worst 10.3% at u_scheduler.repeated_part_q[9]), 410 with the platform's values (worst 15.1%); r09 had 24 | `make rc-fit`, run r12 |
 | stage setup margins | derived from this block's runs | synthesis 6.41, placement 1.55, clock tree 1.25, global route 1.55 ns (PASS, on the flow's extraction of the routed database before the ECO) | `make stage-margins`, run r12 |
-| scan shift through the eight chains | every chain shifts in its length | all 8 chains, 11,516 flops, 128 bits each | `make check-scan`, run r12 final netlist |
+| scan shift through the eight chains | every chain shifts in its length | all 8 chains, 11,516 flops, 128 bits each (PASS) | `make check-scan`, run r12, each ECO round's database |
 | no control output unknown after reset (four-state Icarus) | none | none of 9 control outputs in 2,733 cycles after each reset | `make check-reset`, run r12 |
 | whole sign-off, recorded | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, slack and electrical open | `signoff run signoff/che.toml --record`, commit 23fe8c3 on run r12's second ECO round |
 
