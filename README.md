@@ -40,7 +40,7 @@ otherwise, the figures below come from that run (record `runs/r12_eco_signoff.rs
 | array hold of a user slot | at most 2,560/C + 20 = 660 cycles | 643 cycles | signoff bench, run r12 |
 | users served in a slot, sustained | at least 112 | 112 | signoff bench, run r12 |
 | last chip to last tap beat, uncontended | at most 1,200 cycles | 1,155 cycles | signoff bench, run r12 |
-| cells | about 31,000 planned, 62,000 locked (x1.5 at synthesis) | 71,677 logic cells without ABC buffers, 11,516 flops; 147,191 synthesized with ABC buffers | synthesis and `check-cells`, run r12 |
+| cells | about 31,000 planned, 62,000 locked (x1.5 at synthesis) | 71,677 logic cells without ABC buffers, 11,516 flops; 147,181 synthesized with ABC buffers | synthesis and `check-cells`, run r12 |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30 (96.7%), 19 of 20 (95%) | signoff mutants, run r12 |
 | coverage | 90% of lines and branches | 99.6% of lines (1,368 of 1,373) and 99.6% of branches (552 of 554), four written exclusions | signoff coverage, run r12 |
 | core outline, utilization of the placed design | 3:2 at 54% | 2,755.68 x 1,837.08 um at 53.86%; 57.59% placed | `check-floorplan`, run r12 |
@@ -49,7 +49,7 @@ otherwise, the figures below come from that run (record `runs/r12_eco_signoff.rs
 | slew and capacitance limits | met | 19 slew misses slow (worst SB2 A_DIN[34] 0.932 ns against 0.595), 22 capacitance misses (worst 344.7 fF against 300; SRAM A_DOUT pins over their 64 fF) | signoff electrical, run r12 second ECO round |
 | DRC, LVS, antenna, routing | clean | passed: DRC main rules 3 of 3, LVS 11 of 11, antenna, routing 6 of 6 | signoff, run r12 second ECO round |
 | gate-level simulation, equivalence | pass | gatesim 24 of 24, equiv 6 of 6 | signoff, run r12 second ECO round |
-| power | within the budget | 74.8 mW on the workload run at the typical corner (clock 25.0 mW) | signoff power, run r12 second ECO round |
+| power | sign-off's power items pass | 74.8 mW on the workload run at the typical corner (clock 25.0 mW) | signoff power, run r12 second ECO round |
 | static IR drop per rail | at most 3% | VSS 0.221% (2.66 mV), VDD 0.169% (2.02 mV), fed at the 266 strap crossings of each rail | signoff ir, run r12 second ECO round |
 | insertion delay and skew of `clk`, slow corner | at most 3.0 ns and 0.6 ns | 2.322 ns and 0.553 ns, routed and extracted at the slow corner's capacitance (PASS) | `make check-clock`, run r12, each ECO round's database |
 | no instance outside the cell lists | none | none of 570,760 instances (PASS) | `make check-cells`, run r12 second ECO round (570,769 after the first) |
