@@ -78,7 +78,7 @@ PDN_RUN = IN_ODB=$(BUILD)/3_scan.odb $(OPENROAD) -exit -no_init flow/pdn.tcl && 
   $(OPENROAD) -python -exit flow/power_sources.py $(BUILD)/3_pdn.odb $(BUILD)/power_sources.toml
 GPL_INPUTS = $(BUILD)/3_pdn.odb flow/global_place.tcl flow/macros.tcl flow/pins.tcl $(FLOW_TCL) $(SDC)
 GPL_RUN = IN_ODB=$(BUILD)/3_pdn.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/global_place.tcl
-DPL_INPUTS = $(BUILD)/4_gpl.odb flow/detail_place.tcl $(FLOW_TCL) $(SDC)
+DPL_INPUTS = $(BUILD)/4_gpl.odb flow/detail_place.tcl flow/sram_pins.tcl flow/stage_margins.tcl $(FLOW_TCL) $(SDC)
 DPL_RUN = IN_ODB=$(BUILD)/4_gpl.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/detail_place.tcl
 CHECK = $(OPENROAD) -python -exit flow/check_floorplan.py
 
@@ -111,7 +111,7 @@ stitch: place
 CTS_RUN = IN_ODB=$(BUILD)/5_scan.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/cts.tcl
 
 cts: stitch
-	$(call stage,cts,$(BUILD)/5_scan.odb flow/cts.tcl flow/clock_trunk.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/5_cts.odb,$(CTS_RUN))
+	$(call stage,cts,$(BUILD)/5_scan.odb flow/cts.tcl flow/stage_margins.tcl flow/clock_trunk.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/5_cts.odb,$(CTS_RUN))
 	@grep -E "^cts: " $(LOGS)/cts.log
 
 # Insertion delay and skew of clk at the slow corner, over every sink with the SRAM clock pins; the routed
@@ -130,7 +130,7 @@ ROUTE_RUN = IN_ODB=$(BUILD)/5_grt.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -ex
 GDS_RUN = IN_DEF=$(BUILD)/6_final.def OUT_GDS=$(BUILD)/6_final.gds TOP=$(TOP) $(PYTHON_EXE) flow/gds.py
 
 global_route: cts
-	$(call stage,global_route,$(BUILD)/5_cts.odb flow/global_route.tcl flow/slack_dump.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/5_grt.odb,$(GRT_RUN))
+	$(call stage,global_route,$(BUILD)/5_cts.odb flow/global_route.tcl flow/stage_margins.tcl flow/slack_dump.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/5_grt.odb,$(GRT_RUN))
 	@grep -E "^global_route: " $(LOGS)/global_route.log
 
 route: global_route
@@ -260,7 +260,7 @@ CELLS_ODB ?= $(FINAL_ODB)
 SLACK_SYNTH_RUN = IN_VERILOG=$(BUILD)/1_synth.v TOP=$(TOP) SDC_FILE=flow/che_func.sdc \
   $(OPENROAD) -exit -no_init flow/slack_synth.tcl
 
-.PHONY: check-scan check-reset check-cells rc-fit slack-synth slack-place slack-cts stage-margins
+.PHONY: check-scan check-reset check-cells rc-fit slack-synth slack-place slack-cts stage-margins rc-fitted margins-derive
 
 check-scan:
 	$(PYTHON) flow/scan_shift.py --odb $(SCAN_ODB) --chains $(BUILD)/scan_chains.tsv --work $(BUILD)/scan_shift
@@ -275,7 +275,20 @@ check-cells: setup
 ROUTED_ODB ?= $(BUILD)/6_final.odb
 
 rc-fit: setup
-	$(PYTHON) flow/rc_fit.py --routed $(ROUTED_ODB) --global-route $(GRT_ODB) --setup $(SETUP_DIR) --work $(BUILD)/rc
+	$(PYTHON) flow/rc_fit.py --routed $(ROUTED_ODB) --global-route $(GRT_ODB) --setup $(SETUP_DIR) --work $(BUILD)/rc \
+	  --label "$(RUN_LABEL)"
+
+# GENERATED SET-UP FILES
+# flow/rc_fitted.tcl and flow/stage_margins.tcl are committed, so that every stage of the next run reads them; they
+# are made again from a finished run by these targets, with RUN_LABEL naming that run in their headers. The stage
+# margins take the run's extracted slacks, so rc-fit runs first.
+RUN_LABEL ?= $(BUILD)
+
+rc-fitted: rc-fit
+	cp $(BUILD)/rc/rc_fitted.tcl flow/rc_fitted.tcl
+
+margins-derive: slack-synth slack-place slack-cts route
+	$(PYTHON) flow/stage_margins.py --run $(BUILD) --derive flow/stage_margins.tcl --label "$(RUN_LABEL)"
 
 slack-synth: synth
 	$(call stage,slack_synth,$(BUILD)/1_synth.v flow/slack_synth.tcl flow/slack_dump.tcl $(FLOW_TCL) $(SDC),$(BUILD)/slack_synth.tsv,$(SLACK_SYNTH_RUN))

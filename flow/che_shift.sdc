@@ -6,6 +6,10 @@ create_clock -name clk_sample -period 40.0 [get_ports clk_sample]
 # Scan shift holds the scan enable and the test mode high.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets off while the chains shift, so the reset pins, which test_mode takes past the
+# reset synchronizers to every flop, carry no edge in this mode. Recovery and removal are timed in func, where the
+# resets reach the flops only through the synchronizers.
+set_case_analysis 1 [get_ports {rst_n rst_sample_n}]
 
 source flow/che_common.sdc
 

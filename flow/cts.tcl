@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/stage_margins.tcl
 source flow/reports.tcl
 read_constraints $::env(SDC_FILE)
 
@@ -41,7 +42,7 @@ report_clocks cts_built
 # As in placement, the case analysis on the test inputs is lifted while repair_design runs, or the scan enable
 # tree, moved aside by the clock buffers, keeps its slow edges. Hold is repaired with the test inputs free
 # (flow/open.tcl), so that the scan paths of shift are repaired too.
-repair_all 0.0 0.05
+repair_all $stage_margin(cts) 0.05
 
 detailed_placement
 optimize_mirroring

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/stage_margins.tcl
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
@@ -7,6 +8,9 @@ estimate_parasitics -placement
 # to 1.0 ns everywhere. This stays in the flow; the constraints keep the Liberty limits.
 set_max_transition 1.0 [current_design]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+source flow/sram_pins.tcl
+puts "place: [buffer_sram_pins 20.0] buffers at SRAM pins"
 
 # buffer_ports and repair_design pass over nets under case analysis, though scan_en and test_mode switch between
 # modes and scan_en reaches every flop, so their case analysis is lifted while the nets are buffered.
@@ -20,7 +24,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin $stage_margin(place) -repair_tns 100
 repair_design
 detailed_placement
 optimize_mirroring

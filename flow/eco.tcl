@@ -88,6 +88,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $removed diodes of an earlier round removed from nets over the fanout limit"
 
+# SIZES FOR ROUTED LOADS
+# A buffer that the repair inserts drives a new net with no parasitics until it is routed, so the resizer sizes it
+# for its pins alone. In run r12 such sg13g2_buf_1 cells drove 238 to 297 fF of routed wire with 1.4 to 1.8 ns
+# slews and set the worst path after both rounds, so the two smallest buffers are barred while the ECO repairs
+# slews and setup. Hold buffers keep their own list (repair_hold), since they sit beside their loads.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+set_dont_use [get_lib_cells */sg13g2_buf_2]
 repair_all 0.02 0.03
 detailed_placement
 step_done "repair"

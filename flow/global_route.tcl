@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/stage_margins.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -73,12 +74,12 @@ global_route -congestion_iterations 50 -congestion_report_file $out/congestion.r
 # legalizer moves are routed again incrementally.
 estimate_parasitics -global_routing
 report_corners global_route_unrepaired
-repair_design_free
+repair_design_free -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin $stage_margin(global_route) -repair_tns 100
 repair_hold 0.08
 global_route -start_incremental
 detailed_placement

@@ -94,9 +94,9 @@ proc repair_hold {margin} {
 # SLEWS, LOADS AND SETUP, THEN HOLD
 # The case analysis on the test inputs is lifted while repair_design runs, or the scan enable tree keeps its slow
 # edges. Setup is repaired on the functional mode, hold on both (repair_hold).
-proc repair_design_free {} {
+proc repair_design_free {args} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 

@@ -18,21 +18,27 @@ PROBE_R = 1.0                      # ohm for each via of the probed cut
 WORST = 500
 LIMIT_PCT = 5.0
 MIN_SHARE = 0.01                   # a layer or cut with less of the estimated total keeps the platform's value
+# Capacitance factor of each corner against the nominal extraction, as sign-off extracts (flow/eco_parasitics.tcl).
+CORNER_C = {"slow": 1.12, "typ": 1.00, "fast": 0.88}
 
 USAGE = """\
 Fits the per-layer resistance and capacitance that pre-route estimation uses (set_layer_rc, set_wire_rc) to this
-block's own extraction, and records how well global-route arrivals then match extracted ones.
+block's own extraction as sign-off extracts it, and records how well global-route arrivals then match extracted ones.
 
-1. The routed database is extracted with OpenRCX and the kit's rules from the set-up (flow/rc_extract.tcl), which
-   gives every net's extracted C and R and the extracted timing.
+1. The routed database is extracted with OpenRCX and the kit's rules from the set-up (flow/rc_extract.tcl), at
+   nominal capacitance and, for timing, with the slow corner's capacitance factor that sign-off applies (the kit's
+   maximum RC, x1.12). This gives every net's extracted C and R and the extracted timing at the slow corner.
 2. The global-route database is timed with the platform's values (flow/rc_estimate.tcl), and the estimator is then
    run once for each layer with only that layer and the cut above it carrying RC, so that its own parasitics give
    each net's length on every layer and its vias. A placement estimate gives each net's Steiner length.
-3. Per-layer C and one via R for the cuts in use are fitted by least squares without negative values, while layer
-   R keeps the platform's values. set_wire_rc for signal and clock nets is fitted over the Steiner lengths.
-4. The same global route is timed with the fitted values, and the data arrival at each of the 500 worst setup
-   endpoints of the extracted timing is compared: each must lie within 5% of extracted. rc_correlation.tsv keeps
-   every endpoint's figures. When the set-up already uses other values than the platform's, those are timed too.
+3. Per-layer C and one via R for the cuts in use are fitted by least squares without negative values to the
+   nominal extraction, while layer R keeps the platform's values. set_wire_rc for signal and clock nets is fitted
+   over the Steiner lengths. The fitted file gives each corner its own values: the nominal fit times the corner's
+   capacitance factor (slow 1.12, typ 1.00, fast 0.88), as sign-off extracts each corner.
+4. The same global route is timed with the RC that the set-up uses (the committed fit, flow/rc_fitted.tcl, when
+   there is one) and with the fit of this run, and the data arrival at each of the 500 worst setup endpoints of
+   the extracted timing is compared: with the set-up's RC, each must lie within 5% of extracted.
+   rc_correlation.tsv keeps every endpoint's figures.
 
 Exits non-zero when an endpoint is outside 5%, when one of them is missing from the estimate, and when any tool,
 file or figure is missing. Seen to fail on the first routed che database: 379 of the 500 worst endpoints were within
@@ -50,14 +56,23 @@ def run(command, log, timeout, environment):
     tool_run.run(command, log, timeout, fail, environment)
 
 
-def rc_values(path):
+def guarded(line):
+    """A line for one corner runs only in a session that has that corner (flow/setup.py writes rc.tcl so too)."""
+    if match := re.search(r" -corner (\S+)", line):
+        return f'if {{"{match.group(1)}" in $::env(CORNERS)}} {{ {line} }}'
+    return line
+
+
+def rc_values(path, corner="slow"):
+    """The values that a session with the given corner ends with: lines for every corner, then the corner's own."""
     layers, wires, cuts = {}, {}, {}
+    own = rf"(?: -corner {corner})?"
     for line in path.read_text().splitlines():
-        if match := re.match(r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$", line):
+        if match := re.search(rf"set_layer_rc{own} -layer (\S+) -resistance (\S+) -capacitance (\S+)(?: }})?$", line):
             layers[match.group(1)] = (float(match.group(2)), float(match.group(3)))
-        elif match := re.match(r"set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)$", line):
+        elif match := re.search(rf"set_wire_rc{own} -(signal|clock) -resistance (\S+) -capacitance (\S+)(?: }})?$", line):
             wires[match.group(1)] = (float(match.group(2)), float(match.group(3)))
-        elif match := re.match(r"set_layer_rc -via (\S+) -resistance (\S+)$", line):
+        elif match := re.search(rf"set_layer_rc{own} -via (\S+) -resistance (\S+)(?: }})?$", line):
             cuts[match.group(1)] = float(match.group(2))
     if set(layers) < set(LAYERS) or set(wires) != {"signal", "clock"} or set(cuts) < set(CUTS):
         fail(f"{path} does not give every layer, cut and wire kind")
@@ -139,6 +154,7 @@ def main():
     parser.add_argument("--sdc", default="flow/che_func.sdc")
     parser.add_argument("--work", default="build/che/rc")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
+    parser.add_argument("--label", default="", help="words naming the run, written into the fitted file")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -226,20 +242,28 @@ def main():
 
     fitted = work / "rc_fitted.tcl"
     lines = [f"# Generated by flow/rc_fit.py from the OpenRCX extraction of {args.routed} with the kit's rules,",
-             f"# against the global route of {args.global_route} over {len(names)} nets. Layers and cuts with under "
-             f"{MIN_SHARE:.0%} of the estimated total keep the platform's values."]
-    for index, layer in enumerate(LAYERS):
-        lines.append(f"set_layer_rc -layer {layer} -resistance {layer_r[index]:.5E} -capacitance {layer_c[index]:.5E}")
-    for kind in ("signal", "clock"):
-        lines.append(f"set_wire_rc -{kind} -resistance {wire_rc[kind][0]:.5E} -capacitance {wire_rc[kind][1]:.5E}")
-    for cut, value in via_r.items():
-        lines.append(f"set_layer_rc -via {cut} -resistance {value:.5E}")
+             f"# against the global route of {args.global_route} over {len(names)} nets{args.label}. Layers and cuts "
+             f"with under {MIN_SHARE:.0%} of the estimated total keep the platform's values. Capacitance is the "
+             f"nominal fit times each corner's factor ({', '.join(f'{c} {f:.2f}' for c, f in CORNER_C.items())})."]
+    for corner, factor in CORNER_C.items():
+        for index, layer in enumerate(LAYERS):
+            lines.append(f"set_layer_rc -corner {corner} -layer {layer} -resistance {layer_r[index]:.5E} "
+                         f"-capacitance {layer_c[index] * factor:.5E}")
+        for kind in ("signal", "clock"):
+            lines.append(f"set_wire_rc -corner {corner} -{kind} -resistance {wire_rc[kind][0]:.5E} "
+                         f"-capacitance {wire_rc[kind][1] * factor:.5E}")
+        for cut, value in via_r.items():
+            lines.append(f"set_layer_rc -corner {corner} -via {cut} -resistance {value:.5E}")
     fitted.write_text("\n".join(lines) + "\n")
+    runnable = work / "rc_fitted_guarded.tcl"
+    runnable.write_text("\n".join(guarded(line) for line in lines) + "\n")
 
     # CORRELATION
-    stages = {"platform": platform_file, "fitted": fitted}
+    stages = {"platform": platform_file, "fitted": runnable}
+    judged = "platform"
     if rc_values(in_use_file) != rc_values(platform_file):
         stages["in_use"] = in_use_file
+        judged = "in_use"
     for stage, rc_file in stages.items():
         if stage != "platform":
             run(["openroad", "-exit", "-no_init", str(ROOT / "flow/rc_estimate.tcl")], work / f"estimate_{stage}.log",
@@ -272,17 +296,20 @@ def main():
         print(f"rc_fit: {stage} RC, global-route arrival against extracted on the {WORST} worst endpoints: "
               f"{(spread <= LIMIT_PCT).sum()} within {LIMIT_PCT:.0f}%, mean {numpy.mean(deviations[stage]):+.2f}%, "
               f"worst {spread.max():.2f}% at {worst[int(spread.argmax())]}")
-    spread = numpy.abs(numpy.array(deviations["fitted"]))
-    outside = int((spread > LIMIT_PCT).sum())
+    fitted_spread = numpy.abs(numpy.array(deviations["fitted"]))
     platform_within = int((numpy.abs(numpy.array(deviations["platform"])) <= LIMIT_PCT).sum())
-    lines.insert(2, f"# Global-route arrivals at the {WORST} worst setup endpoints: {WORST - outside} within "
-                    f"{LIMIT_PCT:.0f}% of extracted (worst {spread.max():.2f}%), {platform_within} with the platform's values.")
+    lines.insert(2, f"# Global-route arrivals at the {WORST} worst setup endpoints at the slow corner: "
+                    f"{int((fitted_spread <= LIMIT_PCT).sum())} within {LIMIT_PCT:.0f}% of extracted with this fit "
+                    f"(worst {fitted_spread.max():.2f}%), {platform_within} with the platform's values.")
     fitted.write_text("\n".join(lines) + "\n")
+    spread = numpy.abs(numpy.array(deviations[judged]))
+    outside = int((spread > LIMIT_PCT).sum())
+    what = "the set-up's RC (" + ("flow/rc_fitted.tcl" if judged == "in_use" else "the platform's values") + ")"
     if outside:
-        fail(f"{outside} of the {WORST} worst endpoints outside {LIMIT_PCT:.0f}% with the fitted RC "
+        fail(f"{outside} of the {WORST} worst endpoints outside {LIMIT_PCT:.0f}% with {what} "
              f"(worst {spread.max():.2f}%), record in {record}")
-    print(f"rc_correlation: PASS all {WORST} worst endpoints within {LIMIT_PCT:.0f}% (worst {spread.max():.2f}%); "
-          f"fitted RC in {fitted}, record in {record}")
+    print(f"rc_correlation: PASS all {WORST} worst endpoints within {LIMIT_PCT:.0f}% with {what} (worst "
+          f"{spread.max():.2f}%); this run's fit in {fitted}, record in {record}")
 
 
 if __name__ == "__main__":

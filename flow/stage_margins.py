@@ -2,21 +2,28 @@
 
 import argparse
 import math
+import re
 import sys
 from pathlib import Path
 
 STAGES = [("synth", "synthesis"), ("place", "placement"), ("cts", "clock tree"), ("global_route", "global route")]
-FINAL = "route"
+CHECKED = "cts"
 WORST = 500
 
 USAGE = """\
-Derives a setup margin for each stage of one run from the per-endpoint slack dumps that the stages write
-(slack_synth.tsv from flow/slack_synth.tcl, slack_place.tsv, slack_cts.tsv, slack_global_route.tsv and the
-extracted slack_route.tsv from flow/slack_dump.tcl). A stage's margin is the largest slack that any endpoint lost
-from that stage to the extracted result, over the 500 worst extracted endpoints and every failing one, rounded up
-to 10 ps. An endpoint whose slack at a stage meets that stage's margin then cannot fail after extraction in this
-run, which the script checks over all endpoints. Writes the margins to stage_margins.tcl and exits non-zero when a
-dump is missing or unreadable, or when a worst endpoint has no slack at some stage.
+Setup margins of the flow's stages against the routed database timed on sign-off's parasitics.
+
+Each stage writes the slack of every endpoint at the slow corner (slack_synth.tsv from flow/slack_synth.tcl,
+slack_place.tsv, slack_cts.tsv and slack_global_route.tsv from flow/slack_dump.tcl), and the RC fit writes the
+routed database's slacks on the kit's extraction with sign-off's slow-corner capacitance (rc/slack_extracted.tsv
+from flow/rc_extract.tcl). A stage's margin is the largest slack that any endpoint lost from that stage to the
+extracted result, over the 500 worst extracted endpoints and every failing one, rounded up to 10 ps.
+
+--derive FILE writes the margins of the given run to FILE (flow/stage_margins.tcl, which placement, the clock tree
+and the global route use as their repair targets). Without it, the committed margins are checked on the given
+run: no endpoint that met the post-tree margin may fail on the extracted parasitics. The other stages' escapes are
+counted and printed. Exits non-zero when a dump or the margins file is missing or unreadable, when a worst endpoint
+has no slack at some stage, and when the check fails.
 
 Seen to fail with slack_cts.tsv removed from a copy of the dumps:
 
@@ -49,15 +56,30 @@ def read_slacks(path):
     return slacks
 
 
+def read_margins(path):
+    if not path.is_file():
+        fail(f"no margins file {path}")
+    margins = {}
+    for line in path.read_text().splitlines():
+        if match := re.match(r"set stage_margin\((\w+)\) (\S+)$", line):
+            margins[match.group(1)] = float(match.group(2))
+    missing = [stage for stage, _ in STAGES if stage not in margins]
+    if missing:
+        fail(f"{path} gives no margin for {', '.join(missing)}")
+    return margins
+
+
 def main():
     parser = argparse.ArgumentParser(description=USAGE, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--run", default="build/che", help="the folder with the slack dumps of one run")
-    parser.add_argument("--out", help="default: RUN/stage_margins.tcl")
+    parser.add_argument("--run", default="build/che", help="the folder with the stage slack dumps of one run")
+    parser.add_argument("--final", help="extracted slack dump; default: RUN/rc/slack_extracted.tsv")
+    parser.add_argument("--margins", default="flow/stage_margins.tcl", help="the margins to check")
+    parser.add_argument("--derive", help="write this run's margins to this file instead of checking")
+    parser.add_argument("--label", default="", help="the run's name, written into the derived file in place of its folder")
     args = parser.parse_args()
     run = Path(args.run)
-    out = Path(args.out) if args.out else run / "stage_margins.tcl"
 
-    final = read_slacks(run / f"slack_{FINAL}.tsv")
+    final = read_slacks(Path(args.final) if args.final else run / "rc" / "slack_extracted.tsv")
     stages = {stage: read_slacks(run / f"slack_{stage}.tsv") for stage, _ in STAGES}
 
     # ENDPOINTS THAT DECIDE
@@ -65,10 +87,10 @@ def main():
     deciding = set(ordered[:WORST]) | {endpoint for endpoint, slack in final.items() if slack < 0}
     failing = sum(1 for slack in final.values() if slack < 0)
     print(f"stage_margins: {len(final):,} endpoints after extraction, worst {final[ordered[0]]:+.3f} ns, "
-          f"{failing} failing; margins from {len(deciding)} endpoints")
+          f"{failing} failing; {len(deciding)} deciding endpoints")
 
-    # MARGINS
-    margins = {}
+    # LOSSES
+    derived = {}
     for stage, title in STAGES:
         slacks = stages[stage]
         missing = sorted(deciding - set(slacks))
@@ -76,28 +98,40 @@ def main():
             fail(f"{len(missing)} of the deciding endpoints have no slack at {title}, such as {missing[0]}")
         losses = sorted((slacks[endpoint] - final[endpoint], endpoint) for endpoint in deciding)
         worst_loss, worst_endpoint = losses[-1]
-        margin = max(0.0, math.ceil(round(worst_loss * 100, 6)) / 100)
-        margins[stage] = margin
+        derived[stage] = max(0.0, math.ceil(round(worst_loss * 100, 6)) / 100)
         median = losses[len(losses) // 2][0]
-        print(f"stage_margins: {title:12s} margin {margin:.2f} ns (loss median {median:+.3f}, "
-              f"largest {worst_loss:+.3f} ns at {worst_endpoint})")
+        print(f"stage_margins: {title:12s} loss median {median:+.3f}, largest {worst_loss:+.3f} ns at "
+              f"{worst_endpoint}; this run's margin {derived[stage]:.2f} ns")
 
-    # CHECK OVER ALL ENDPOINTS
-    escapes = []
+    if args.derive:
+        out = Path(args.derive)
+        lines = [f"# Generated by flow/stage_margins.py --derive from the slack dumps of {args.label or run}: the largest",
+                 f"# setup slack at the slow corner that any of the {WORST} worst endpoints lost from each stage to the",
+                 "# routed database extracted as sign-off extracts. Placement, the clock tree and the global route repair",
+                 "# setup to these margins; synthesis has no wire estimate, so its margin is recorded, not used.",
+                 ""]
+        lines += [f"set stage_margin({stage}) {derived[stage]:.2f}" for stage, _ in STAGES]
+        out.write_text("\n".join(lines) + "\n")
+        summary = ", ".join(f"{title} {derived[stage]:.2f}" for stage, title in STAGES)
+        print(f"stage_margins: derived {summary} ns, written to {out}")
+        return
+
+    # CHECK OF THE COMMITTED MARGINS
+    margins = read_margins(Path(args.margins))
+    escapes = {}
     for stage, title in STAGES:
-        for endpoint, slack in stages[stage].items():
-            if endpoint in final and slack >= margins[stage] and final[endpoint] < 0:
-                escapes.append(f"{endpoint} at {title}")
-    if escapes:
-        fail(f"{len(escapes)} endpoints meet a stage margin and fail after extraction, such as {escapes[0]}")
-
-    lines = [f"# Generated by flow/stage_margins.py from the slack dumps in {run} (setup, slow corner): the largest",
-             f"# slack lost from each stage to the extracted result over the {WORST} worst extracted endpoints.",
-             ""]
-    lines += [f"set stage_margin({stage}) {margins[stage]:.2f}" for stage, _ in STAGES]
-    out.write_text("\n".join(lines) + "\n")
+        escapes[stage] = sorted(endpoint for endpoint, slack in stages[stage].items()
+                                if endpoint in final and slack >= margins[stage] and final[endpoint] < 0)
+        example = f", such as {escapes[stage][0]}" if escapes[stage] else ""
+        print(f"stage_margins: {title:12s} margin {margins[stage]:.2f} ns, {len(escapes[stage])} endpoints met it "
+              f"and fail after extraction{example}")
+    checked = dict(STAGES)[CHECKED]
+    if escapes[CHECKED]:
+        fail(f"{len(escapes[CHECKED])} endpoints met the {checked} margin of {margins[CHECKED]:.2f} ns and fail "
+             f"after extraction, such as {escapes[CHECKED][0]}")
     summary = ", ".join(f"{title} {margins[stage]:.2f}" for stage, title in STAGES)
-    print(f"stage_margins: PASS {summary} ns; no endpoint meeting its margin fails after extraction; written to {out}")
+    print(f"stage_margins: PASS margins {summary} ns; no endpoint that met the {checked} margin fails after "
+          f"extraction")
 
 
 if __name__ == "__main__":

@@ -86,3 +86,11 @@ min = 112
 [[goal]]
 figure = "bench_max_slot_latency_cycles"
 max = 1200
+
+# OUTLINE
+# Fixed at RTL freeze: a 3:2 core of 2,755.68 x 1,837.08 um at 54% of the frozen synthesized cells with scan and
+# the SRAMs, die 2,796.00 x 1,882.44 um.
+[[goal]]
+figure = "die_area_um2"
+min = 5263000
+max = 5263600

@@ -109,12 +109,6 @@ to = ["u_rst_*"]
 modes = ["func"]
 reason = "the sample reset reaches the clk_sample domain and the FIFO's two sides only through the reset synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_sample_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the reset pins drive the flops' resets directly under the tester's control"
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"
