@@ -1,0 +1,401 @@
+che integration notes
+=====================
+
+``che`` is a hard block of 2,796.00 x 1,882.44 um that the chip places beside the second bank. Samples from the
+antenna front end arrive on its west edge, and taps leave for the equalizers from its east edge. The clock, reset,
+configuration and test pins are on the south edge. Signals stay on Metal1 to Metal5 inside the block, its supply
+pins are TopMetal1 straps over the full height, and TopMetal2 belongs to the chip. Ports, registers and reset
+behaviour are specified in che interface (``doc/interface.rst``), and the floorplan behind the pin map is in the
+plan (``doc/plan.rst``, section Floorplan).
+
+Figures name the run that made them. Every figure here comes from run r12, most of them from the database of its
+second ECO round (``build/che/8_eco.odb``, record ``runs/r12_eco_signoff.rst``), and will be replaced by the final
+run's.
+
+Pin map
+-------
+
+The die is 2,796.00 x 1,882.44 um with its origin at the southwest corner, and the core is inset 20.16 um on the
+west and east and 22.68 um on the south and north for the pins. ``flow/pins.tcl`` fixes ``clk`` and ``rst_n`` and
+gives every other interface a region of its edge, found from the SRAM positions. The pins are spread inside their
+region by the pin placer, so their order within a region can change from run to run while the regions hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 20 22
+
+   * - interface
+     - ports
+     - edge, layer
+     - region (um)
+     - run r12 (um)
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - south, Metal2
+     - fixed
+     - ``clk`` x 20.16, ``rst_n`` x 30.24
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south, Metal2
+     - x 60.00 to 1,026.56
+     - x 60.48 to 75.84, ``test_mode`` x 1,026.24
+   * - configuration
+     - ``s_axi_aclken``, ``s_axi_aresetn``, ``s_axi_*``, ``irq``
+     - south, Metal2
+     - x 1,066.56 to 1,866.56
+     - x 1,066.56 to 1,584.00, ``s_axi_aclken`` x 1,465.92
+   * - samples
+     - ``clk_sample``, ``rst_sample_n``, ``sample_valid``, ``sample_frame``, ``sample_data[15:0]``
+     - west, Metal3
+     - y 20.00 to 627.48
+     - y 415.38 to 565.74, ``clk_sample`` y 565.74
+   * - taps
+     - ``tap_data[63:0]``, ``tap_valid``, ``tap_last``, ``tap_ready``
+     - east, Metal3
+     - y 1,029.16 to 1,131.56 (channel C2)
+     - y 1,029.42 to 1,131.06
+   * - supplies
+     - ``VDD``, ``VSS``
+     - TopMetal1
+     - full height
+     - see Power
+
+The test region ends 40 um short of the SRAM columns, and the configuration region starts at their west edge. The
+sample region is the lower third of the west edge. The north edge has no signal pin. Signal pins are 0.20 x 0.72 um
+(``clk`` and ``rst_n`` 0.30 x 1.00 um) at two tracks' spacing or more, with none within 10 um of a corner. In all,
+run r12 has 143 signal pins on the south edge, 20 on the west and 67 on the east.
+
+Clocks
+------
+
+``clk`` enters on Metal2 at the south edge, 20.16 um from the southwest corner, from the clock generator by the
+antenna front end. A buffered trunk runs from the pin along the south band and up the logic column, with a line
+along each SRAM channel. Registers hang on it in groups of at most eight per tap, and each SRAM clock pin has a tap
+of its own. No branch runs back towards the pin, which keeps the far SRAM rows within the insertion limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at the slow corner, run r12
+     - value
+     - limit (specification)
+   * - sinks, SRAM clock pins among them
+     - 10,914, 10
+     -
+   * - insertion delay, earliest to latest sink
+     - 1.768 to 2.322 ns
+     - at most 3.0 ns
+   * - skew
+     - 0.553 ns
+     - at most 0.6 ns
+   * - SRAM clock pins
+     - 1.907 to 2.181 ns
+     -
+   * - mean arrival at the registers, which the port budgets count from
+     - 1.862 ns
+     -
+
+The insertion figures are from ``make check-clock`` on the final database with its extraction at the slow corner's
+capacitance (``eco2_after_slow.spef``). The mean arrival was read from the same database and parasitics with
+sign-off's port reference (``mean_clock_arrival``).
+
+The chip balances ``clk`` to the second bank and the equalizers against these figures. The port budgets count from
+the clock at the block's registers, so a chip register on a tap or AXI path meets its budget only when it is
+clocked at that time as well. An earlier or later chip clock comes out of the budget.
+
+``clk_sample`` (30.72 MHz, 32.55 ns) enters on Metal3 at the west edge and is asynchronous to ``clk``. It has its
+own small tree in the southwest, which clocks the sample port registers, the packer and the write side of the
+crossing FIFO. Its mean arrival at the registers is 0.995 ns at the slow corner (run r12, read as for ``clk``). The
+project's clock check measures ``clk`` only.
+
+AXI clocking
+~~~~~~~~~~~~
+
+The AXI clock (58.75 MHz) is ``clk`` divided by two at the chip's clock generator, and the block never receives it.
+It receives the divider's phase as ``s_axi_aclken``, which the generator drives high in the core cycle before the
+one that ends on an AXI rising edge (che interface, section AXI4-Lite slave). The slave registers the enable at its
+pin, and its registers load only in the cycles that end on AXI edges. The AXI ports are therefore timed on ``clk``
+over the AXI period, with a two-cycle setup and one-cycle hold multicycle, which leaves 17.02 - 7.0 - 0.26 =
+9.76 ns inside the block. ``s_axi_aclken`` itself is timed on every core edge into its one flop, which leaves
+8.51 - 7.0 - 0.26 = 1.25 ns. The constraints therefore assume that the AXI clock's rising edges coincide with
+``clk`` rising edges at the interconnect, with its latency balanced like ``clk`` above. ``s_axi_aresetn`` is
+synchronous to the AXI clock and is timed like the other AXI inputs.
+
+Port budgets
+------------
+
+The budgets are the external delays of ``flow/che_func.sdc``, ``flow/che_shift.sdc`` and ``flow/che_common.sdc``.
+Every input is driven by sg13g2_buf_4 and every output loads 15 fF. Uncertainty is 0.26 ns for setup and 0.05 ns
+for hold, with 5% derate on cell and net delays both ways. Each delay refers to the clock pin of the register whose
+arrival lies nearest the mean (sign-off's port reference, read by ``flow/che_common.sdc``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 10 14 26
+
+   * - interface
+     - ports
+     - clock
+     - delay max / min (ns)
+     - timing
+   * - samples
+     - ``sample_valid``, ``sample_frame``, ``sample_data[15:0]``
+     - ``clk_sample``
+     - in 14.6 / 0
+     - single cycle
+   * - configuration
+     - AXI inputs with ``s_axi_aresetn``
+     - ``clk``
+     - in 7.0 / 0
+     - two-cycle setup, one-cycle hold
+   * - configuration
+     - AXI outputs, ``irq``
+     - ``clk``
+     - out 7.0 / 0
+     - two-cycle setup, one-cycle hold
+   * - AXI phase
+     - ``s_axi_aclken``
+     - ``clk``
+     - in 7.0 / 0
+     - every core edge
+   * - taps
+     - ``tap_ready``
+     - ``clk``
+     - in 3.8 / 0
+     - every core edge
+   * - taps
+     - ``tap_valid``, ``tap_last``, ``tap_data[63:0]``
+     - ``clk``
+     - out 3.8 / 0
+     - every core edge
+   * - scan in ``func``
+     - ``scan_in``, ``scan_out`` (chains 0 to 6 on ``clk``, 7 on ``clk_sample``)
+     - chain's
+     - in and out 4.0 / 0
+     - no capture from ``scan_in`` while ``scan_en`` is low
+   * - scan in ``shift``
+     - ``scan_in``, ``scan_out``
+     - chain's, 40 ns
+     - in and out 16.0 / 0
+     - every shift edge
+   * - resets
+     - ``rst_n``, ``rst_sample_n``
+     - none
+     - -
+     - 8.51 ns from the pin at most, no hold check
+
+In ``shift`` the functional inputs and outputs are not timed. ``scan_en`` and ``test_mode`` are held by case
+analysis in both modes (low in ``func``, high in ``shift``), so neither mode times a change of them.
+
+Reset sequence
+--------------
+
+``rst_n`` (core) and ``rst_sample_n`` (sample side) are asserted asynchronously and released through reset
+synchronizers in their own clock domains. They have no minimum length in clock cycles, and a low pulse of 1 ns or
+more starts the whole sequence. ``clk``, ``clk_sample`` and ``s_axi_aclken`` must keep running while a reset is
+asserted, because the synchronizers need them. ``s_axi_aresetn`` clears only the AXI slave's channel state. After
+``rst_n`` the AXI slave lowers its ready signals on an AXI edge before the core reset acts and raises them on the
+first AXI edge after the core leaves reset. In ``test_mode`` every synchronizer passes its reset input straight
+through. What each reset alone does and the edge-by-edge sequence are in che interface, sections Resets and Reset
+sequence.
+
+Power
+-----
+
+The grid has Metal1 rails, Metal5 straps over the SRAMs only, and TopMetal1 straps 4 um wide over the full die
+height, which are the supply pins:
+
+- ``VSS`` straps centred at x = 45.16 + 200k um and ``VDD`` straps at x = 145.16 + 200k um (k = 0 to 13), 14 of
+  each (``flow/pdn.tcl``). The pin shapes cover each strap and its ends at the south and north edges.
+- Four short ``VSS`` shapes (4 um wide, 23 to 31 um long) at x = 1,921.22 um, in the corridor between the SRAM
+  columns, belong to the ``VSS`` pin too. They land via stacks on the rails there, and no assumed chip strap
+  crosses them.
+
+We assume the chip's TopMetal2 straps run east to west with one ``VDD`` and one ``VSS`` strap every 100 um, the
+``VDD`` straps centred 25 + 100k um and the ``VSS`` straps 75 + 100k um above the block's south edge (k = 0 to
+18). The block is
+fed where they cross its TopMetal1 straps, 19 chip straps of each net over 14 block straps, which gives 266 feed
+points a rail. ``flow/power_sources.py`` writes them from the grid database at every grid build, and sign-off's IR
+analysis feeds the grid there. A chip grid on other positions needs the offsets in ``flow/power_sources.py``
+changed and the IR analysis run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run r12
+     - value
+   * - power, workload run, typical corner
+     - 74.79 mW (clock 24.96 mW)
+   * - static drop in the block, ``VSS``
+     - 0.221% (2.66 mV)
+   * - static drop in the block, ``VDD``
+     - 0.169% (2.02 mV)
+   * - left to the chip within the specification's 3%, ``VSS`` / ``VDD``
+     - 2.779% / 2.831%
+
+The block's drops are measured from the feed points down, so the chip's own drop to the crossings adds to them.
+
+Routing layers and keep-outs
+----------------------------
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, because ``flow/views.tcl`` writes it with
+``-bloat_occupied_layers`` (checked on run r12's final database, one obstruction of 2,796.00 x 1,882.44 um per
+layer). Over the block the chip therefore has TopMetal2 only, which carries its supply straps and any wires that
+cross the block. Around the block every layer is the chip's. Signal pins are reached from outside the outline on
+Metal2 at the south edge and on Metal3 at the west and east edges, and the supply pins through TopVia2 from the
+chip's straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - keep-out
+     - where
+     - held by
+   * - chip cells and wires below TopMetal2
+     - the whole outline
+     - the abstract's obstructions
+   * - cells of the block
+     - the pin band, 20.16 um west and east and 22.68 um south and north
+     - core area of ``flow/floorplan.tcl``
+   * - cells of the block
+     - 20 um halo round every SRAM, and the 140 um corridor between the SRAM columns beside the SRAM rows
+     - ``make check-floorplan``
+
+Scan
+----
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1). Eight chains are stitched by location after placement
+(``flow/scan_stitch.tcl``): chains 0 to 6 take the ``clk`` flops in seven strips of equal count from west to east,
+and chain 7 takes the ``clk_sample`` flops. No chain changes clock, so there are no lockup latches. ``scan_in`` and
+``scan_out`` are buffered at their pins, and no chain ends on the first stage of a synchronizer. The order of every
+chain is written to ``build/che/scan_chains.tsv`` with the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops, run r12
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - ``clk``
+     - 1,557
+     - 69.12
+     - 67.20
+   * - 1
+     - ``clk``
+     - 1,558
+     - 70.08
+     - 62.40
+   * - 2
+     - ``clk``
+     - 1,558
+     - 71.04
+     - 64.32
+   * - 3
+     - ``clk``
+     - 1,557
+     - 72.00
+     - 61.44
+   * - 4
+     - ``clk``
+     - 1,558
+     - 72.96
+     - 65.28
+   * - 5
+     - ``clk``
+     - 1,558
+     - 73.92
+     - 66.24
+   * - 6
+     - ``clk``
+     - 1,558
+     - 74.88
+     - 60.48
+   * - 7
+     - ``clk_sample``
+     - 612
+     - 75.84
+     - 63.36
+   * - all
+     -
+     - 11,516
+     -
+     -
+
+Shift runs with ``scan_en`` and ``test_mode`` high and both clocks at 40 ns (25 MHz), chains 0 to 6 on ``clk`` and
+chain 7 on ``clk_sample``. ``flow/che_shift.sdc`` takes both resets as held high while the chains shift.
+``make check-scan`` shifts a 128-bit pattern through every chain of the final database in simulation and passed on
+run r12.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into ``build/che/views/``. They are build outputs and are
+never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 20 28
+
+   * - view
+     - file
+     - corner or mode
+     - written by
+   * - layout
+     - ``che.gds``
+     -
+     - copy of ``build/che/8_eco.gds``
+   * - abstract
+     - ``che.lef``
+     -
+     - ``flow/views.tcl``
+   * - netlist
+     - ``che.v``, ``che.pg.v`` (with supply pins), both without fill cells
+     -
+     - ``flow/views.tcl``
+   * - timing model
+     - ``che_slow_1p08V_125C.lib``, ``che_typ_1p20V_25C.lib``, ``che_fast_1p32V_m40C.lib``
+     - slow, typ, fast in ``func``
+     - ``flow/views_corner.tcl``
+   * - parasitics
+     - ``che_slow_1p08V_125C.spef``, ``che_typ_1p20V_25C.spef``, ``che_fast_1p32V_m40C.spef``
+     - slow, typ, fast
+     - ``flow/views_corner.tcl``
+   * - constraints
+     - ``che_func.sdc``, ``che_shift.sdc``
+     - ``func``, ``shift``
+     - ``flow/views_mode.tcl``
+
+Each corner is written in a session of its own. The fast views pair the cells' fast_1p32V_m40C view with the SRAMs'
+fast_1p32V_m55C view, and the parasitics carry sign-off's capacitance factor of each corner (the flow set-up,
+``doc/flow.rst``, section Extraction). The timing models are written without the ports' driving cell, because
+the model would count it into every arc and the chip times its own drivers.
+
+No recorded run has built the views. Run r12 ended at the ECO's GDS and its sign-off, and only the abstract has been
+written from its final database, to check the obstructions above.
+
+Open items
+----------
+
+The block is not signed off. These stand open after run r12 (README, Status, and ``signoff/pending``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run r12
+   * - ``func`` setup at the slow corner
+     - -0.792 ns on 4 of 23,863 endpoints (1.471 ns in all), through buffers that the ECO inserted before their
+       nets had parasitics
+   * - slew and capacitance limits
+     - 19 slew misses at the slow corner (worst SB2 ``A_DIN[34]``, 0.932 ns against 0.595 ns) and 22 capacitance
+       misses (worst 344.7 fF against 300 fF, SRAM ``A_DOUT`` pins over their 64 fF)
+   * - pre-route RC within 5% of extraction on the 500 worst endpoints
+     - 477 of 500 with the fitted RC
+   * - hand-off views
+     - not yet built in a recorded run
+
+Until these close, the views of the best routed database carry the misses above. Hold, DRC, LVS, antennas, IR
+drop, insertion delay and skew, and the scan shift passed on run r12.
