@@ -27,12 +27,13 @@ proc buffer_sram_pins {halo} {
       lassign [$iterm getAvgXY] - x y
       set y [expr {$y < $middle ? [$box yMin] - $gap : [$box yMax] + $gap}]
       set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      set pin [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} { error "sram_pins: [$inst getName]/[[$iterm getMTerm] getName] not found by name" }
       if {[$iterm isInputSignal]} {
-        set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell sg13g2_buf_4 -location $location \
+        set buffer [insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -location $location \
           -buffer_name sram_pin_buffer -net_name sram_pin_net]
       } elseif {[$iterm isOutputSignal]} {
-        set buffer [insert_buffer -net [get_nets -of_objects [get_pins $pin]] -buffer_cell sg13g2_buf_8 \
+        set buffer [insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
           -location $location -buffer_name sram_pin_buffer -net_name sram_pin_net]
       } else {
         continue
