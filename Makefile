@@ -210,7 +210,7 @@ flow-ci: check-floorplan check-shift
 
 # The checks of every landing: the model's tests, the bench with its mutants and coverage, the flow through global
 # placement and the early sign-off on its database.
-ci: flow-ci
+ci: flow-ci check-axi
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 	signoff run signoff/che.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage,goals --out build/signoff/ci-function -j 8
 	signoff run signoff/che.toml -D build=$(BUILD) --early $(BUILD)/4_gpl.odb -j 8
@@ -221,7 +221,7 @@ ci: flow-ci
 # did. Only SIGNOFF PASS counts as passed, since an open verdict also exits with 0. The clock tree is measured on
 # the final database with its extracted parasitics at the slow corner's capacitance.
 STAGES := setup synth floorplan scan pdn global_place place stitch cts global_route route gds eco eco2 eco-gds
-OWN_CHECKS := check-scan check-reset check-cells check-floorplan check-clock rc-fit stage-margins
+OWN_CHECKS := check-scan check-reset check-axi check-cells check-floorplan check-clock rc-fit stage-margins
 
 signoff:
 	@mkdir -p $(LOGS) build/signoff
@@ -260,7 +260,7 @@ CELLS_ODB ?= $(FINAL_ODB)
 SLACK_SYNTH_RUN = IN_VERILOG=$(BUILD)/1_synth.v TOP=$(TOP) SDC_FILE=flow/che_func.sdc \
   $(OPENROAD) -exit -no_init flow/slack_synth.tcl
 
-.PHONY: check-scan check-reset check-cells rc-fit slack-synth slack-place slack-cts stage-margins rc-fitted margins-derive
+.PHONY: check-scan check-reset check-axi check-cells rc-fit slack-synth slack-place slack-cts stage-margins rc-fitted margins-derive
 
 check-scan:
 	$(PYTHON) flow/scan_shift.py --odb $(SCAN_ODB) --chains $(BUILD)/scan_chains.tsv --work $(BUILD)/scan_shift
@@ -289,6 +289,19 @@ rc-fitted: rc-fit
 
 margins-derive: slack-synth slack-place slack-cts route
 	$(PYTHON) flow/stage_margins.py --run $(BUILD) --derive flow/stage_margins.tcl --label "$(RUN_LABEL)"
+
+# FORMAL
+# The AXI ports are timed over a two-cycle multicycle path, which holds only while the slave's registers change on
+# AXI edges alone (formal/axi_multicycle.sv). sby exits with 0 on a pass only, and its status file is read as well.
+SBY ?= sby
+AXI_FORMAL := $(BUILD)/formal/axi_multicycle
+
+check-axi:
+	@mkdir -p $(BUILD)/formal
+	@$(SBY) -f -d $(AXI_FORMAL) formal/axi_multicycle.sby > $(AXI_FORMAL).log 2>&1 \
+	  && grep -q "^PASS" $(AXI_FORMAL)/status \
+	  && echo "axi_multicycle: PASS, proved by k-induction" \
+	  || { grep -E "summary: +failed|DONE" $(AXI_FORMAL).log | tail -5; echo "axi_multicycle: FAIL"; exit 1; }
 
 slack-synth: synth
 	$(call stage,slack_synth,$(BUILD)/1_synth.v flow/slack_synth.tcl flow/slack_dump.tcl $(FLOW_TCL) $(SDC),$(BUILD)/slack_synth.tsv,$(SLACK_SYNTH_RUN))

@@ -735,7 +735,11 @@ makes pins constant and is given no count.
        that the address, select, data, strobe and flag registers change only after an ``aclken_q`` cycle. The bench
        (``tb/che_tb.sv``) drives random values on every AXI input in the first core cycle after each AXI edge, so a
        register that sampled off an edge would corrupt an access and fail the run. The handshake and abort flags load
-       under the same ``aclken_q`` condition but are not in the assertion's list.
+       under the same ``aclken_q`` condition but are not in the assertion's list. ``make check-axi`` proves, by
+       k-induction with SymbiYosys over every input and state (``formal/axi_multicycle.sv``), that all 15 registers
+       that an AXI input reaches, those flags included, and the nine output registers hold their value in every
+       cycle that does not follow an ``aclken_q`` cycle. It was seen to fail on a copy of ``che_regs`` in which
+       ``write_abort_q`` loads in every cycle.
    * - ``set_multicycle_path 1 -hold -from`` the AXI inputs
      - func
      - 186
@@ -748,7 +752,8 @@ makes pins constant and is given no count.
        ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_rresp[1]`` (bit 0 of each response is constant)
      - The outputs come from slave registers and change only on AXI edges. The assertion ``axi_outputs_on_edges``
        in ``che_regs`` holds this for every output register, and the bench's AXI output check (``tb/che_tb.sv``, AXI
-       output timing) fails a run in which an output changes off an AXI edge.
+       output timing) fails a run in which an output changes off an AXI edge, and ``make check-axi`` proves it
+       formally (row above).
    * - ``set_multicycle_path 1 -hold -to`` the AXI outputs
      - func
      - 40
