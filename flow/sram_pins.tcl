@@ -2,9 +2,10 @@
 # Every SRAM signal pin gets its own buffer just outside the halo, straight across from the pin: an input's buffer
 # drives the pin alone, and an output's buffer drives the output's loads. Placement otherwise left the cells of
 # these nets up to 255 um from their pins, and routed, the nets broke the pins' limits (run r12: SB2 A_DIN slews up
-# to 0.93 ns against 0.595 behind 375 fF of wire, A_DOUT loads up to 76.6 fF against 64). The buffers are marked
-# dont_touch, so that no later repair removes them or moves the long wire back onto a pin. Clock pins belong to
-# the tree, and inputs tied off next to the pin need no buffer.
+# to 0.93 ns against 0.595 behind 375 fF of wire, A_DOUT loads up to 76.6 fF against 64). The short net between
+# each buffer and its pin is marked dont_touch, so that no later repair removes the buffer and puts the long wire
+# back onto the pin. The buffers themselves stay free, since repair_design stops on a net that feeds a dont_touch
+# cell (RSZ-3006, run r13). Clock pins belong to the tree, and inputs tied off next to the pin need no buffer.
 proc buffer_sram_pins {halo} {
   global cells
   set block [ord::get_db_block]
@@ -38,7 +39,8 @@ proc buffer_sram_pins {halo} {
       } else {
         continue
       }
-      set_dont_touch $buffer
+      set cell [sta::sta_to_db_inst $buffer]
+      [[$cell findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]] getNet] setDoNotTouch 1
       incr count
     }
   }
