@@ -25,7 +25,7 @@ export SETUP_DIR
 export OUT_DIR := $(BUILD)
 export CORNERS
 
-.PHONY: all setup synth floorplan scan pdn global_place place stitch cts global_route route gds views flow-ci \
+.PHONY: all setup synth floorplan scan pdn global_place place stitch cts global_route route gds views views-check flow-ci \
   check-floorplan check-shift ci signoff clean eco eco2 eco-gds
 
 all: place
@@ -169,8 +169,9 @@ picture: place
 	IN_BOXES=$(BUILD)/placed_boxes.txt OUT_PNG=runs/placed.png $(PYTHON_EXE) flow/picture.py
 
 # HAND-OFF VIEWS
-# Abstract, netlists and the constraints of each mode from the final database, then parasitics and a timing model
-# for each corner, each corner in a session of its own so that no view takes another corner's delays.
+# Abstract and netlists from the final database, then parasitics and a timing model for each corner, each corner in
+# a session of its own so that no view takes another corner's delays, then the constraints of each mode, whose port
+# budgets are picked on those parasitics.
 VIEWS := $(BUILD)/views
 VIEWS_ODB ?= $(BUILD)/8_eco.odb
 VIEW_CORNERS ?= slow typ fast
@@ -179,16 +180,32 @@ VIEWS_RUN = IN_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) TOP=$(TOP) $(OPENROAD) -exit 
 views: eco-gds
 	@mkdir -p $(VIEWS) $(LOGS)
 	$(VIEWS_RUN) flow/views.tcl > $(LOGS)/views.log 2>&1 || { tail -20 $(LOGS)/views.log; exit 1; }
-	for mode in func shift; do \
-	  MODE=$$mode SDC_FILE=flow/che_$$mode.sdc $(VIEWS_RUN) flow/views_mode.tcl > $(LOGS)/views_$$mode.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
-	done
 	for corner in $(VIEW_CORNERS); do \
 	  CORNERS=$$corner SDC_FILE=flow/che_func.sdc $(VIEWS_RUN) flow/views_corner.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+	  MODE=$$mode SDC_FILE=flow/che_$$mode.sdc $(VIEWS_RUN) flow/views_mode.tcl > $(LOGS)/views_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
+	done
 	cp $(BUILD)/8_eco.gds $(VIEWS)/$(TOP).gds
 	@grep -h "^views: " $(LOGS)/views*.log
+
+# VIEW READ-BACK
+# The block is timed at each corner on the parasitics and constraints of its views, then the abstract and the timing
+# model are linked as the one instance of a top, and the port timing of the two must agree.
+READBACK := $(BUILD)/views_readback
+READBACK_RUN = VIEWS_DIR=$(VIEWS) READBACK_DIR=$(READBACK) TOP=$(TOP) $(OPENROAD) -exit -no_init flow/views_readback.tcl
+
+views-check: views
+	@mkdir -p $(READBACK)
+	for corner in $(VIEW_CORNERS); do \
+	  CORNERS=$$corner READBACK_SIDE=block IN_ODB=$(VIEWS_ODB) $(READBACK_RUN) > $(LOGS)/views_readback_block_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_readback_block_$$corner.log; exit 1; }; \
+	  CORNERS=$$corner READBACK_SIDE=model SDC_FILE=flow/che_func.sdc $(READBACK_RUN) > $(LOGS)/views_readback_$$corner.log 2>&1 \
+	    || { grep -h "^views_readback: " $(LOGS)/views_readback_$$corner.log; tail -5 $(LOGS)/views_readback_$$corner.log; exit 1; }; \
+	done
+	@grep -h "^views_readback: " $(LOGS)/views_readback_*.log
 
 # runs/routed.png is committed; it shows the upper routing metals and the SRAMs of the final GDS.
 picture-routed: eco-gds
