@@ -24,7 +24,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin $stage_margin(place) -repair_tns 100
+repair_setup $stage_margin(place)
 repair_design
 detailed_placement
 optimize_mirroring

@@ -79,7 +79,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $stage_margin(global_route) -repair_tns 100
+repair_setup $stage_margin(global_route)
 repair_hold 0.08
 global_route -start_incremental
 detailed_placement

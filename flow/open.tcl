@@ -100,9 +100,18 @@ proc repair_design_free {args} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
+# SETUP REPAIR TO A MARGIN
+# The stage's margin is met by sizing, pin swaps and cloning alone, and only endpoints that still fail outright get
+# new buffers. With a margin and every move at once, repair_timing strung rebuffer cells along side paths until they
+# failed themselves (run r13 at placement: 335 rebuffers, 60 in one chain to SB2 A_ADDR[8], -0.524 ns).
+proc repair_setup {margin} {
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+}
+
 proc repair_all {setup_margin hold_margin} {
   repair_design_free
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_setup $setup_margin
   repair_hold $hold_margin
 }
 
