@@ -229,7 +229,7 @@ flow-ci: check-floorplan check-shift
 # placement and the early sign-off on its database.
 ci: flow-ci check-axi
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
-	signoff run signoff/che.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage,goals --out build/signoff/ci-function -j 8
+	signoff run signoff/che.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
 	signoff run signoff/che.toml -D build=$(BUILD) --early $(BUILD)/4_gpl.odb -j 8
 
 # SIGN-OFF

@@ -103,7 +103,7 @@ Known weaknesses, found by reasoning, by the bench's authors or by the runs, and
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off: only SIGNOFF PASS signs the block off), Yosys with
-read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with numpy and pytest, GNU
+read_slang, SymbiYosys, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with numpy and pytest, GNU
 make, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 
 ## Building and testing
@@ -112,9 +112,10 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the flow through global placement with the floorplan and shift-mode constraint checks, the model's tests,
-`signoff run signoff/che.toml --only lock,design,bench,mutants,coverage,goals` and `signoff run signoff/che.toml
---early` on the placed database.
+It runs the flow through global placement with the floorplan and shift-mode constraint checks, the formal proof of
+the AXI multicycle paths (`make check-axi`), the model's tests, `signoff run signoff/che.toml --only
+lock,design,bench,mutants,coverage` and `signoff run signoff/che.toml --early` on the placed database. The goals are
+judged by the whole sign-off only, since the die area goal needs the layout.
 
 `make gds` builds the level to GDS and `make eco-gds` adds the two ECO rounds (`build/che/8_eco.gds`, the layout
 that sign-off reads); `make signoff` builds it and then runs the sign-off command with `--record` and
