@@ -130,11 +130,11 @@ ROUTE_RUN = IN_ODB=$(BUILD)/5_grt.odb SDC_FILE=flow/che_func.sdc $(OPENROAD) -ex
 GDS_RUN = IN_DEF=$(BUILD)/6_final.def OUT_GDS=$(BUILD)/6_final.gds TOP=$(TOP) $(PYTHON_EXE) flow/gds.py
 
 global_route: cts
-	$(call stage,global_route,$(BUILD)/5_cts.odb flow/global_route.tcl flow/stage_margins.tcl flow/slack_dump.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/5_grt.odb,$(GRT_RUN))
+	$(call stage,global_route,$(BUILD)/5_cts.odb flow/global_route.tcl flow/dont_touch.tcl flow/stage_margins.tcl flow/slack_dump.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/5_grt.odb,$(GRT_RUN))
 	@grep -E "^global_route: " $(LOGS)/global_route.log
 
 route: global_route
-	$(call stage,route,$(BUILD)/5_grt.odb flow/route.tcl flow/slack_dump.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/6_final.odb $(BUILD)/6_final.def,$(ROUTE_RUN))
+	$(call stage,route,$(BUILD)/5_grt.odb flow/route.tcl flow/dont_touch.tcl flow/slack_dump.tcl flow/reports.tcl $(FLOW_TCL) $(SDC),$(BUILD)/6_final.odb $(BUILD)/6_final.def,$(ROUTE_RUN))
 	@grep -E "^route: " $(LOGS)/route.log
 
 gds: route
@@ -147,7 +147,7 @@ gds: route
 # result is written beside the routed database with its own GDS.
 ECO_ROUND = IN_ODB=$(1) ECO_TAG=$(2) $(OPENROAD) -exit -no_init flow/eco_extract.tcl && \
   IN_ODB=$(1) ECO_TAG=$(2) OUT_NAME=$(3) SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/eco.tcl
-ECO_TCL := flow/eco.tcl flow/eco_extract.tcl flow/eco_parasitics.tcl flow/reports.tcl $(FLOW_TCL) $(SDC)
+ECO_TCL := flow/eco.tcl flow/dont_touch.tcl flow/eco_extract.tcl flow/eco_parasitics.tcl flow/reports.tcl $(FLOW_TCL) $(SDC)
 ECO_GDS_RUN = IN_DEF=$(BUILD)/8_eco.def OUT_GDS=$(BUILD)/8_eco.gds TOP=$(TOP) $(PYTHON_EXE) flow/gds.py
 
 eco: route

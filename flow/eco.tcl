@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/reports.tcl
+source flow/dont_touch.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
@@ -172,7 +173,7 @@ while {[check_antennas -report_file $out/${tag}_antenna_$rounds.rpt] && $rounds 
     set diode [odb::dbInst_create $block $diode_master "${tag}_diode_${rounds}_$added"]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$iterm getNet]
+    connect_diode $diode [$iterm getNet]
     incr added
   }
   global_connect

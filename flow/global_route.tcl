@@ -1,6 +1,7 @@
 source flow/open.tcl
 source flow/stage_margins.tcl
 source flow/reports.tcl
+source flow/dont_touch.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
@@ -43,7 +44,7 @@ foreach iterm $targets {
   set diode [odb::dbInst_create $block $diode_master "sram_diode_$index"]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect [$iterm getNet]
+  connect_diode $diode [$iterm getNet]
   incr index
 }
 puts "global_route: [llength $targets] diodes at SRAM inputs and at gates driven by SRAMs"
@@ -87,7 +88,7 @@ global_route -end_incremental -congestion_report_file $out/congestion_repair_tim
 puts "global_route: repaired on the global route"
 
 # ANTENNAS
-repair_antennas $cells(antenna) -iterations 5 -ratio_margin 10
+repair_antennas_free $cells(antenna) -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_supplies
 write_db $out/5_grt.odb

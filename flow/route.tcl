@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/reports.tcl
+source flow/dont_touch.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
@@ -21,7 +22,7 @@ step_done "detailed route"
 # second and a third round (run r09 kept one net at 325 after two).
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas $cells(antenna) -iterations 1 -ratio_margin 30
+  repair_antennas_free $cells(antenna) -iterations 1 -ratio_margin 30
   detailed_route -output_drc $out/route_drc.rpt -verbose 1
   incr rounds
 }
