@@ -154,8 +154,15 @@ eco: route
 	$(call stage,eco,$(BUILD)/6_final.odb $(ECO_TCL),$(BUILD)/7_eco.odb $(BUILD)/7_eco.def,$(call ECO_ROUND,$(BUILD)/6_final.odb,eco,7_eco))
 	@grep -E "^eco: " $(LOGS)/eco.log
 
+# The second round runs only when the first left a setup, hold, slew or capacitance miss on its new extraction
+# (flow/eco_clean.tcl exits with 3); otherwise the first round's database is the result.
+ECO_FURTHER = IN_ODB=$(1) ECO_TAG=$(2) $(OPENROAD) -exit -no_init flow/eco_extract.tcl && \
+  { IN_ODB=$(1) ECO_TAG=$(2) OUT_NAME=$(3) SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/eco_clean.tcl; \
+    status=$$?; [ $$status -eq 0 ] || { [ $$status -eq 3 ] && \
+    IN_ODB=$(1) ECO_TAG=$(2) OUT_NAME=$(3) SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init flow/eco.tcl; }; }
+
 eco2: eco
-	$(call stage,eco2,$(BUILD)/7_eco.odb $(ECO_TCL),$(BUILD)/8_eco.odb $(BUILD)/8_eco.def,$(call ECO_ROUND,$(BUILD)/7_eco.odb,eco2,8_eco))
+	$(call stage,eco2,$(BUILD)/7_eco.odb flow/eco_clean.tcl $(ECO_TCL),$(BUILD)/8_eco.odb $(BUILD)/8_eco.def,$(call ECO_FURTHER,$(BUILD)/7_eco.odb,eco2,8_eco))
 	@grep -E "^eco2?: " $(LOGS)/eco2.log
 
 eco-gds: eco2
