@@ -21,8 +21,9 @@ column names the bench run (``+test=NAME`` of ``tb/che_tb.sv``) or the flow step
      - The slave's registers load only in ``s_axi_aclken`` cycles, and the AXI ports are timed over the AXI period
        with a two-cycle setup and one-cycle hold multicycle.
      - The assertions in ``che_regs`` and the bench's port check in every run (AXI inputs carry garbage in the
-       first core cycle after each AXI edge, AXI outputs may change only on AXI edges); ``func`` timing of the AXI
-       ports at sign-off.
+       first core cycle after each AXI edge, AXI outputs may change only on AXI edges); the proof of ``make
+       check-axi`` that every slave register an AXI input reaches, and every output register, changes only after an
+       ``aclken_q`` cycle; ``func`` timing of the AXI ports at sign-off (run r13).
    * - 2
      - At C = 3 a user slot holds the array for 865 to 874 cycles, the latency comes to about 1,300 cycles, only 89
        users fit a slot, and 112 users overrun the 2.4-slot ring in the second slot.
@@ -89,17 +90,17 @@ column names the bench run (``+test=NAME`` of ``tb/che_tb.sv``) or the flow step
        3.2 ns of insertion.
      - minor
      - Each channel's history registers have their own clock gate, fed from the trunk.
-     - ``make check-clock`` (``flow/check_clock_tree.tcl``). Run r12, with the taps balanced on Metal4 wire RC:
-       insertion 2.200 ns and spread 0.370 ns after the tree; routed, after the first ECO round and extracted at
-       the slow corner's capacitance, insertion 2.322 ns and skew 0.553 ns (PASS). Run r09, balanced on the
-       placement estimate, had 1.028 ns routed.
+     - ``make check-clock`` (``flow/check_clock_tree.tcl``). Run r13, with the taps balanced on Metal4 wire RC:
+       insertion 2.171 ns and spread 0.340 ns after the tree; on the final database extracted at the slow corner's
+       capacitance, insertion 2.218 ns and skew 0.506 ns (PASS). Run r09, balanced on the placement estimate, had
+       1.028 ns routed.
    * - 12
      - SRAM input hold is about 0.95 ns at expected slews, so each input needs about 0.7 ns of added delay.
      - minor
      - 760 to 1,400 hold cells are carried in the instance and area budgets.
-     - Hold at the slow and fast corners at sign-off. Run r12 at sign-off: hold met in ``func`` and ``shift`` at
-       every corner, worst +0.030 ns at the fast corner; 416 cells of the hold list alone, and more from the
-       lists that serve other roles too (``make check-cells``).
+     - Hold at the slow and fast corners at sign-off. Run r13 at sign-off: hold met in ``func`` and ``shift`` at
+       every corner, worst +0.044 ns at the fast corner, SRAM data inputs +0.158 ns at the slow corner; 538 cells
+       of the hold list alone, and more from the lists that serve other roles too (``make check-cells``).
    * - 13
      - The kit's fast SRAM view is fast_1p32V_m55C, not m40C.
      - minor
@@ -173,4 +174,5 @@ floorplan, forced by the first global route, went through the same review (19).
      - serious
      - failed (run r05)
      - A 140 um corridor without cell rows between the two SRAM columns, paid for by the logic column.
-     - Global route without overflow and detailed routing without violations (runs r07 and r09).
+     - Global route without overflow and detailed routing without violations (runs r07 and r09; run r13 at
+       sign-off: routing, DRC and LVS passed).

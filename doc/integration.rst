@@ -8,9 +8,8 @@ pins are TopMetal1 straps over the full height, and TopMetal2 belongs to the chi
 behaviour are specified in che interface (``doc/interface.rst``), and the floorplan behind the pin map is in the
 plan (``doc/plan.rst``, section Floorplan).
 
-Figures name the run that made them. Every figure here comes from run r12, most of them from the database of its
-second ECO round (``build/che/8_eco.odb``, record ``runs/r12_eco_signoff.rst``), and will be replaced by the final
-run's.
+Figures name the run that made them. They come from run r13, the final, signed-off run, most of them from the
+database that its ECO wrote (``build/che/8_eco.odb``, record ``runs/r13_closure_signoff.rst``).
 
 Pin map
 -------
@@ -28,7 +27,7 @@ region by the pin placer, so their order within a region can change from run to 
      - ports
      - edge, layer
      - region (um)
-     - run r12 (um)
+     - run r13 (um)
    * - core clock and reset
      - ``clk``, ``rst_n``
      - south, Metal2
@@ -63,7 +62,7 @@ region by the pin placer, so their order within a region can change from run to 
 The test region ends 40 um short of the SRAM columns, and the configuration region starts at their west edge. The
 sample region is the lower third of the west edge. The north edge has no signal pin. Signal pins are 0.20 x 0.72 um
 (``clk`` and ``rst_n`` 0.30 x 1.00 um) at two tracks' spacing or more, with none within 10 um of a corner. In all,
-run r12 has 143 signal pins on the south edge, 20 on the west and 67 on the east.
+run r13 has 143 signal pins on the south edge, 20 on the west and 67 on the east.
 
 Clocks
 ------
@@ -76,36 +75,38 @@ of its own. No branch runs back towards the pin, which keeps the far SRAM rows w
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` at the slow corner, run r12
+   * - ``clk`` at the slow corner, run r13
      - value
      - limit (specification)
    * - sinks, SRAM clock pins among them
      - 10,914, 10
      -
    * - insertion delay, earliest to latest sink
-     - 1.768 to 2.322 ns
+     - 1.712 to 2.218 ns
      - at most 3.0 ns
    * - skew
-     - 0.553 ns
+     - 0.506 ns
      - at most 0.6 ns
    * - SRAM clock pins
-     - 1.907 to 2.181 ns
+     - 1.844 to 2.180 ns
      -
    * - mean arrival at the registers, which the port budgets count from
-     - 1.862 ns
+     - 1.816 ns
      -
 
 The insertion figures are from ``make check-clock`` on the final database with its extraction at the slow corner's
-capacitance (``eco2_after_slow.spef``). The mean arrival was read from the same database and parasitics with
-sign-off's port reference (``mean_clock_arrival``).
+capacitance (``eco2_after_slow.spef``). The mean arrival is sign-off's figure, and sign-off's port reference
+(``mean_clock_arrival``) gives the same 1.816 ns on that database and those parasitics.
 
 The chip balances ``clk`` to the second bank and the equalizers against these figures. The port budgets count from
 the clock at the block's registers, so a chip register on a tap or AXI path meets its budget only when it is
-clocked at that time as well. An earlier or later chip clock comes out of the budget.
+clocked at that time as well. An earlier or later chip clock comes out of the budget. The block's own port
+registers on ``clk`` lie within 0.222 ns of the mean at the slow corner (sign-off's port skew on run r13, at most
+0.5 ns).
 
 ``clk_sample`` (30.72 MHz, 32.55 ns) enters on Metal3 at the west edge and is asynchronous to ``clk``. It has its
 own small tree in the southwest, which clocks the sample port registers, the packer and the write side of the
-crossing FIFO. Its mean arrival at the registers is 0.995 ns at the slow corner (run r12, read as for ``clk``). The
+crossing FIFO. Its mean arrival at the registers is 0.963 ns at the slow corner (run r13, read as for ``clk``). The
 project's clock check measures ``clk`` only.
 
 AXI clocking
@@ -182,10 +183,11 @@ arrival lies nearest the mean (sign-off's port reference, read by ``flow/che_com
      - ``rst_n``, ``rst_sample_n``
      - none
      - -
-     - 8.51 ns from the pin at most, no hold check
+     - 8.51 ns from the pin at most in ``func``, no hold check, held high in ``shift``
 
-In ``shift`` the functional inputs and outputs are not timed. ``scan_en`` and ``test_mode`` are held by case
-analysis in both modes (low in ``func``, high in ``shift``), so neither mode times a change of them.
+In ``shift`` the functional inputs and outputs are not timed, and both resets are held high by case analysis (see
+Scan). ``scan_en`` and ``test_mode`` are held by case analysis in both modes (low in ``func``, high in ``shift``),
+so neither mode times a change of them.
 
 Reset sequence
 --------------
@@ -196,8 +198,8 @@ more starts the whole sequence. ``clk``, ``clk_sample`` and ``s_axi_aclken`` mus
 asserted, because the synchronizers need them. ``s_axi_aresetn`` clears only the AXI slave's channel state. After
 ``rst_n`` the AXI slave lowers its ready signals on an AXI edge before the core reset acts and raises them on the
 first AXI edge after the core leaves reset. In ``test_mode`` every synchronizer passes its reset input straight
-through. What each reset alone does and the edge-by-edge sequence are in che interface, sections Resets and Reset
-sequence.
+through, so a reset pin then clears the flops behind it at once. What each reset alone does and the edge-by-edge
+sequence are in che interface, sections Resets and Reset sequence.
 
 Power
 -----
@@ -222,28 +224,31 @@ changed and the IR analysis run again.
 .. list-table::
    :header-rows: 1
 
-   * - figure, run r12
+   * - figure, run r13
      - value
    * - power, workload run, typical corner
-     - 74.79 mW (clock 24.96 mW)
+     - 74.66 mW (clock 24.40 mW)
    * - static drop in the block, ``VSS``
-     - 0.221% (2.66 mV)
+     - 0.170% (2.04 mV)
    * - static drop in the block, ``VDD``
-     - 0.169% (2.02 mV)
+     - 0.133% (1.60 mV)
    * - left to the chip within the specification's 3%, ``VSS`` / ``VDD``
-     - 2.779% / 2.831%
+     - 2.830% / 2.867%
 
 The block's drops are measured from the feed points down, so the chip's own drop to the crossings adds to them.
 
 Routing layers and keep-outs
 ----------------------------
 
-The abstract obstructs Metal1 to TopMetal1 over the whole outline, because ``flow/views.tcl`` writes it with
-``-bloat_occupied_layers`` (checked on run r12's final database, one obstruction of 2,796.00 x 1,882.44 um per
-layer). Over the block the chip therefore has TopMetal2 only, which carries its supply straps and any wires that
-cross the block. Around the block every layer is the chip's. Signal pins are reached from outside the outline on
-Metal2 at the south edge and on Metal3 at the west and east edges, and the supply pins through TopVia2 from the
-chip's straps.
+The abstract obstructs Metal1 to Metal5 over the whole outline. ``flow/views.tcl`` writes it with
+``-bloat_occupied_layers`` and takes the TopMetal1 obstruction out again to leave the straps open (checked on run
+r13's ``che.lef``: one obstruction of 2,796.00 x 1,882.44 um on each of Metal1 to Metal5, none on TopMetal1). The
+block has nothing on TopMetal1 but its supply straps and the four short ``VSS`` shapes, and the abstract carries
+all of them as ``VDD`` and ``VSS`` pin shapes. Over the block the chip therefore has TopMetal2, which carries its
+supply straps and any wires that cross the block, and TopMetal1 between the block's straps, where a chip wire keeps
+its spacing to those pin shapes. Around the block every layer is the chip's. Signal pins are reached from outside
+the outline on Metal2 at the south edge and on Metal3 at the west and east edges, and the supply pins through
+TopVia2 from the chip's straps.
 
 .. list-table::
    :header-rows: 1
@@ -251,9 +256,12 @@ chip's straps.
    * - keep-out
      - where
      - held by
-   * - chip cells and wires below TopMetal2
+   * - chip cells and wires on Metal1 to Metal5
      - the whole outline
      - the abstract's obstructions
+   * - chip wires on TopMetal1
+     - the block's straps and the four short ``VSS`` shapes
+     - the abstract's ``VDD`` and ``VSS`` pin shapes
    * - cells of the block
      - the pin band, 20.16 um west and east and 22.68 um south and north
      - core area of ``flow/floorplan.tcl``
@@ -275,7 +283,7 @@ chain is written to ``build/che/scan_chains.tsv`` with the build.
 
    * - chain
      - clock
-     - flops, run r12
+     - flops, run r13
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
    * - 0
@@ -325,9 +333,10 @@ chain is written to ``build/che/scan_chains.tsv`` with the build.
      -
 
 Shift runs with ``scan_en`` and ``test_mode`` high and both clocks at 40 ns (25 MHz), chains 0 to 6 on ``clk`` and
-chain 7 on ``clk_sample``. ``flow/che_shift.sdc`` takes both resets as held high while the chains shift.
-``make check-scan`` shifts a 128-bit pattern through every chain of the final database in simulation and passed on
-run r12.
+chain 7 on ``clk_sample``. The tester must hold ``rst_n`` and ``rst_sample_n`` high while the chains shift.
+``flow/che_shift.sdc`` holds both inactive by case analysis, so ``shift`` times no reset path, and recovery and
+removal are timed in ``func`` only, where the resets pass through the synchronizers. ``make check-scan`` shifts a
+128-bit pattern through every chain of the final database in simulation and passed on run r13.
 
 Hand-off views
 --------------
@@ -370,32 +379,39 @@ never committed.
 
 Each corner is written in a session of its own. The fast views pair the cells' fast_1p32V_m40C view with the SRAMs'
 fast_1p32V_m55C view, and the parasitics carry sign-off's capacitance factor of each corner (the flow set-up,
-``doc/flow.rst``, section Extraction). The timing models are written without the ports' driving cell, because
-the model would count it into every arc and the chip times its own drivers.
+``doc/flow.rst``, section Extraction).
 
-No recorded run has built the views. Run r12 ended at the ECO's GDS and its sign-off, and only the abstract has been
-written from its final database, to check the obstructions above.
+The timing models are written without the ports' driving cell, to avoid counting it twice, so they take every
+input with a sharp edge. The chip must apply its own drivers' transitions at the block's inputs. Against
+sign-off's sg13g2_buf_4 drivers the model was up to about 50 ps off at the inputs on ``clk_sample`` at the slow
+corner (measured on run r12's views).
+
+Run r13 built the views with ``make views-check`` from its final database: ``che.lef`` of 2,796 x 1,882.44 um with
+232 pins and blockages on Metal1 to Metal5 only, the timing models and parasitics at slow, typ and fast, the SDC of
+each mode, both netlists and the GDS. The read-back links the abstract and the timing model of each corner as the
+one instance of a small top and compares 18 port figures (setup and hold at inputs, clock to output at outputs,
+rise and fall) with the block timed on its own parasitics. It passed at all three corners, every figure within
+1 ps of the block's own timing.
 
 Open items
 ----------
 
-The block is not signed off. These stand open after run r12 (README, Status, and ``signoff/pending``):
+The block is signed off. Run r13 gave SIGNOFF PASS with 29 checks passed, on its final database and GDS in
+``func`` and ``shift`` at every corner (``runs/r13_closure_signoff.rst``, section Sign-off). One of the project's
+own checks and a few thin margins remain:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - run r12
+     - run r13
+   * - pre-route RC within 5% of extraction on the 500 worst endpoints (``make rc-fit``)
+     - 491 of the 500 worst endpoints within 5% of the sign-off arrival (worst 6.01%); run r13
    * - ``func`` setup at the slow corner
-     - -0.792 ns on 4 of 23,863 endpoints (1.471 ns in all), through buffers that the ECO inserted before their
-       nets had parasitics
-   * - slew and capacitance limits
-     - 19 slew misses at the slow corner (worst SB2 ``A_DIN[34]``, 0.932 ns against 0.595 ns) and 22 capacitance
-       misses (worst 344.7 fF against 300 fF, SRAM ``A_DOUT`` pins over their 64 fF)
-   * - pre-route RC within 5% of extraction on the 500 worst endpoints
-     - 477 of 500 with the fitted RC
-   * - hand-off views
-     - not yet built in a recorded run
+     - +0.056 ns, on SB2's read path (``A_DOUT[39]`` to ``u_sample_buffer.sram_rdata[39]``)
+   * - hold at the fast corner, both modes
+     - +0.044 ns (``u_postproc.weights[156]`` to the scan input of ``u_postproc.doppler_select_q[4]``)
+   * - ``clk`` skew at the slow corner
+     - 0.506 ns of the specification's 0.6 ns
 
-Until these close, the views of the best routed database carry the misses above. Hold, DRC, LVS, antennas, IR
-drop, insertion delay and skew, and the scan shift passed on run r12.
+The margins are met, and they are listed because a later ECO on the block has little room on them.

@@ -788,21 +788,43 @@ The sign-off configuration (``signoff/che.toml``) adds no timing exception. Its 
 each crossing for the crossings check, and its port entry gives the scan ports in ``func`` the same 4.0 ns window
 that ``flow/che_func.sdc`` sets, which is a budget and not an exception.
 
-Timing closure after routing
-----------------------------
+Timing closure
+--------------
 
-Setup reads about 0.6 ns worse at global route than after the tree, so slews, loads, setup and hold are repaired
-on the global route's parasitics, and the moved cells are routed again incrementally (run r12: -0.723 ns before,
--0.175 ns after). Sign-off extracts the routed layout with the kit's rules and scales capacitance by 1.12 at the
-slow corner, which the flow's own extraction at nominal capacitance does not: on r10 the flow read -0.579 ns and
-sign-off -1.222 ns. The ECO stage therefore extracts as sign-off does, in a session of its own (extraction in the
-editing session turned the router's patches into wires that detailed routing then refused), and its figure
-equalled sign-off's on r10 and on r12.
+Sign-off times the slow corner on the kit's extraction with capacitance scaled by 1.12 (the kit's maximum RC), and
+the fast corner at 0.88. Run r12 repaired every stage on the platform's wire values at nominal capacitance: its
+global route read -0.175 ns after repair, the flow's own extraction of the routed block -0.313 ns, and sign-off's
+parasitics -0.933 ns. We now close setup before routing, on estimates fitted to what sign-off reads.
 
-The ECO repairs on that extraction: repair_design with the test inputs free, repair_timing for setup with a
-0.02 ns margin, hold with 0.03 ns; it then legalizes, removes the wires of every net whose pins changed or moved,
-routes them again and gives each gate pin that check_antennas still reports a diode beside it. A second round
-repeats this on a new extraction of the first round's database. On r12 the first round took setup from -0.933 to
--0.827 ns and the second to -0.792 ns; the buffers that each round inserts have no parasitics while it repairs,
-so the resizer takes sg13g2_buf_1 for them, and those buffers set the worst path after rerouting. Barring the
-two smallest buffers during the ECO's repair, and buffering each SRAM input at its pin, are the next changes.
+- Fitted RC. ``flow/rc_fit.py`` extracts a routed database as sign-off does and fits each layer's capacitance and
+  one via resistance to it by least squares over every net, taking each net's length per layer and its vias from the
+  global-route estimator itself. ``flow/rc_fitted.tcl`` is generated from run r12 and gives each corner its own
+  values, the nominal fit times the corner's factor. Placement, the tree and the global route estimate with it. On
+  r12's own global route it put 441 of the 500 worst endpoints within 5% of the sign-off arrival, against 237
+  with the platform's values. The fit leaves the clock estimate at Metal4's technology values, on which the tree
+  is balanced.
+- Stage margins. ``flow/stage_margins.py --derive`` takes, for each stage, the largest setup slack that any of the
+  500 worst endpoints lost from that stage to the routed database extracted as sign-off extracts. From r12, timed
+  again with the fitted RC, these are 1.69 ns at placement, 1.38 ns after the tree and 0.60 ns at the global
+  route (``flow/stage_margins.tcl``). The losses are steep: their medians are 0.17, 0.01 and 0.01 ns, and the
+  largest all fall on the history read registers ``u_postproc.operand_q``, whose SRAM outputs drove up to 77 fF
+  of routed wire in r12. Each stage repairs setup to its margin by sizing, pin swaps and cloning, then repairs what
+  still fails outright with every move. With the margin and every move at once, placement strung 335 rebuffer
+  cells along side paths, 60 of them in one chain to an SRAM address pin. Synthesis carries no wire estimate, so
+  its margin (7.03 ns) is recorded and not used.
+- SRAM pins. Every SRAM signal pin has its own buffer just outside the halo, placed at the pin by
+  ``flow/sram_pins.tcl`` after the ports are buffered (1,463 buffers), and the short net between buffer and pin is
+  held dont_touch, so that no repair removes the buffer. Repair at the global route keeps 20% slew and
+  capacitance margins for the error of the estimate.
+- ECO. The routed database is extracted as sign-off extracts, and the ECO finishes what the route left: slews,
+  setup with a 0.02 ns margin and hold with 0.03 ns, the nets of edited cells routed again and a diode beside each
+  gate that check_antennas still reports. sg13g2_buf_1 and sg13g2_buf_2 are barred while it repairs, because a
+  buffer that it inserts has no parasitics until it is routed: in r12 both rounds sized such buffers for their pins
+  alone, and routed, they drove 238 to 297 fF and set the worst path. A second round repairs the first's edits on
+  a new extraction.
+
+Run r13 (frozen RTL) reached the global route at -0.556 ns before repair and +0.050 ns after it, with hold
++0.173 ns slow and +0.039 ns fast. Routed and extracted as sign-off extracts, it read -0.049 ns on one
+endpoint (r12: -0.933 ns on 122), with no slew or capacitance miss. The ECO fixed that endpoint with one resize and
+one pin swap, and sign-off then read setup +0.056 ns and hold +0.044 ns, with every slew, load and fanout within its
+limit (record ``runs/r13_closure_signoff.rst``).

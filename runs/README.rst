@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow; the records beside this file give the tool's lines, the diagnosis and the fix.
-``signoff.csv`` is generated: ``signoff run signoff/che.toml --record`` wrote it in the sign-off of run r12's second
-ECO round.
+``signoff.csv`` is generated: ``signoff run signoff/che.toml --record`` wrote it in the sign-off of run r13 (SIGNOFF
+PASS).
 Slack is ``func`` setup at the slow corner with 5% OCV and 0.26 ns uncertainty, ideal clocks before the tree.
 Hold, overflow and DRC are not measured before routing (``-``).
 
@@ -129,7 +129,16 @@ Hold, overflow and DRC are not measured before routing (``-``).
      - 0
      - 0 routing violations; sign-off DRC, LVS, antenna and routing passed
      - 71,677 logic cells, 57.59% placed
+   * - r13
+     - 255c48d, flow 2a8d086 (fitted RC, stage margins, SRAM pin buffers); second ECO round conditional d6a7def
+     - GDS after one ECO round (the second found nothing to repair), sign-off PASS
+     - +0.050 at global route; -0.049 routed, extracted as sign-off extracts; +0.056 at sign-off
+     - 0 at global route; -0.049 routed; 0 at sign-off
+     - +0.158 slow, +0.044 fast at sign-off, both modes
+     - 0
+     - 0 routing violations; sign-off DRC (0), LVS, antenna and routing passed
+     - 71,676 logic cells (sign-off's count), 1,463 SRAM pin buffers, 58.28% placed
 
-The bench figures of the frozen RTL come from the whole sign-off of run r12 (the RTL of commit 255c48d, as in r08
-to r11): array hold 643 cycles, 112 users a slot, latency 1,155 cycles, C = 4, mutants 29 of 30 and 19 of 20,
+The bench figures of the frozen RTL come from the whole sign-off of run r13 (the RTL of commit 255c48d, as in r08
+to r12): array hold 643 cycles, 112 users a slot, latency 1,155 cycles, C = 4, mutants 29 of 30 and 19 of 20,
 coverage 99.6% of lines and branches.
