@@ -142,6 +142,14 @@ where the resets reach the flops through the synchronizers. Sign-off counted 17 
 r12 counted 16 over 11,634: the two reset bounds no longer match the 5,258 flops that ``test_mode`` reaches in
 ``shift``.
 
+The release run followed on the same database and GDS (``signoff run signoff/che.toml -D build=build/che --release
+--out build/signoff/release -j 8``, about 45 minutes, beside the own checks):
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS che: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Own checks
 ----------
 

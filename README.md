@@ -20,7 +20,9 @@ corridor between the two SRAM columns. The placement, coloured by unit, is in `r
 
 The block is **signed off**: the whole sign-off of run r13's final database and GDS, in `func` and `shift` at every
 corner, ended **SIGNOFF PASS** with 29 checks passed (frozen, rebuilt, levels, faults and record not applicable), and
-`signoff/pending` holds no row of the sign-off's.
+`signoff/pending` holds no row of the sign-off's. The release run on the same database and GDS, `signoff run signoff/che.toml
+--release`, also ended **SIGNOFF PASS**, with 30 checks passed: the record's 23 figures agreed with
+`runs/signoff.csv`.
 
 The project's own checks on the same run: `check-scan`, `check-reset`, `check-axi`, `check-cells`,
 `check-floorplan`, `check-clock` and `stage-margins` pass, and `make views-check` reads the hand-off views back at
@@ -60,6 +62,7 @@ finishes) is in `doc/plan.rst`, Timing closure, and the run in `runs/r13_closure
 | AXI multicycle paths proved | proof | 24 registers proved by k-induction (PASS) | `make check-axi`, run r13 |
 | hand-off views read back | port timing of the model equals the block's | 18 figures at each of slow, typ and fast within 1 ps of the block's own timing (PASS) | `make views-check`, run r13 |
 | whole sign-off, recorded | SIGNOFF PASS | SIGNOFF PASS, 29 passed | `signoff run signoff/che.toml --record` from `make signoff`, run r13 |
+| release | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed (record 23 of 23) | `signoff run signoff/che.toml --release`, run r13 |
 
 Open items stand in `signoff/pending` with their figures; `runs/README.rst` has the runs table and a record of each
 run.
@@ -94,12 +97,15 @@ Known weaknesses, found by reasoning, by the bench's authors or by the runs, and
   `model/gen_cases.py` writes from the reference model `model/che_model.py`.
 - `flow/`: set-up (`setup.py`, `cell_lists.tsv`), constraints by mode (`che_func.sdc`, `che_shift.sdc`,
   `che_common.sdc`), one Yosys or OpenROAD script a stage (synthesis, floorplan, scan flops, power grid, placement,
-  scan stitching, clock trunk and tree, global route, route with antenna repair and fill, GDS, two ECO rounds on the
-  routed database with their GDS), hand-off views, and
-  the project's own checks (`check_floorplan.py`, `check_clock_tree.tcl`, `check_cells.py`, `scan_shift.py`,
-  `four_state_reset.py`, `rc_fit.py`, `stage_margins.py`, `power_sources.py`).
+  scan stitching, clock trunk and tree, global route, route with antenna repair and fill, GDS, the ECO on the
+  routed database with a second round when the first leaves a miss), the generated set-up files (`rc_fitted.tcl`,
+  `stage_margins.tcl`), hand-off views with their read-back, and the project's own checks (`check_floorplan.py`,
+  `check_clock_tree.tcl`, `check_cells.py`, `scan_shift.py`, `four_state_reset.py`, `rc_fit.py`,
+  `stage_margins.py`, `power_sources.py`, `views_readback.tcl`).
+- `formal/`: the proof of the AXI multicycle paths (`make check-axi`).
 - `signoff/`: the sign-off configuration, the specification's locked limits and the pending items.
-- `doc/`: the plan (`plan.rst`), the interface (`interface.rst`) and the plan reviews (`design_review.rst`).
+- `doc/`: the plan (`plan.rst`), the interface (`interface.rst`), the plan reviews (`design_review.rst`), the flow
+  set-up (`flow.rst`) and the integration notes for the chip team (`integration.rst`).
 - `runs/`: the runs table, a record of each run that decided something, and the layout pictures (`make picture`,
   `make picture-routed`).
 
@@ -120,9 +126,10 @@ the AXI multicycle paths (`make check-axi`), the model's tests, `signoff run sig
 lock,design,bench,mutants,coverage` and `signoff run signoff/che.toml --early` on the placed database. The goals are
 judged by the whole sign-off only, since the die area goal needs the layout.
 
-`make gds` builds the level to GDS and `make eco-gds` adds the two ECO rounds (`build/che/8_eco.gds`, the layout
-that sign-off reads); `make signoff` builds it and then runs the sign-off command with `--record` and
-the own checks (`check-scan`, `check-reset`, `check-cells`, `check-floorplan`, `check-clock`, `rc-fit`,
+`make gds` builds the level to GDS and `make eco-gds` adds the ECO (`build/che/8_eco.gds`, the layout that
+sign-off reads); `make signoff` builds it and then runs the sign-off command with `--record` and the own checks
+(`check-scan`, `check-reset`, `check-axi`, `check-cells`, `check-floorplan`, `check-clock`, `rc-fit`,
 `stage-margins`), and prints how long each stage took. `make views` writes the hand-off views (LEF, Liberty and SPEF
-per corner, netlists, the SDC of each mode, GDS) into `build/che/views/`. Every stage writes a checkpoint under
+per corner, netlists, the SDC of each mode, GDS) into `build/che/views/`, and `make views-check` reads them back.
+`make rc-fitted` and `make margins-derive` make the generated set-up files again from a finished run. Every stage writes a checkpoint under
 `build/che/` and re-runs only when the content of its inputs changes; `BUILD=build/NAME` builds into another folder.
