@@ -233,11 +233,15 @@ check-shift: global_place
 flow-ci: check-floorplan check-shift
 
 # The checks of every landing: the model's tests, the bench with its mutants and coverage, the flow through global
-# placement and the early sign-off on its database.
+# placement and the early sign-off on its database, then the lock, design and bench checks and the AXI proof of
+# the ECO'd design on its patched sources.
 ci: flow-ci check-axi
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 	signoff run signoff/che.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
 	signoff run signoff/che.toml -D build=$(BUILD) --early $(BUILD)/4_gpl.odb -j 8
+	$(MAKE) --no-print-directory eco1-src
+	signoff run signoff/che_eco1.toml -D base=$(BUILD) -D build=$(ECO1) --only lock,design,bench --out build/signoff/ci-eco1 -j 8
+	$(MAKE) --no-print-directory eco1-check-axi
 
 # SIGN-OFF
 # The level is built through every stage, then judged by the sign-off run and the project's own checks. A failed
@@ -260,7 +264,7 @@ signoff:
 	done; \
 	tail -n +$$first $(LOGS)/times.txt | awk '{ total += $$2 } END { printf "  %-14s %d s\n", "total", total }'; \
 	if [ $$status -ne 0 ]; then echo "signoff: the build stopped, nothing was judged"; exit $$status; fi
-	@failed=""; \
+	@failed=""; first=$$(( $$(wc -l < $(LOGS)/times.txt) + 1 )); \
 	signoff run signoff/che.toml -D build=$(BUILD) --out build/signoff/full --record -j 8 \
 	  | tee build/signoff/full.log || true; \
 	tail -1 build/signoff/full.log | grep -q "^SIGNOFF PASS" || failed=" signoff"; \
@@ -268,6 +272,17 @@ signoff:
 	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/5_dpl.odb CLOCK_ODB=$(FINAL_ODB) \
 	    CLOCK_SPEF=$(BUILD)/eco2_after_slow.spef || failed="$$failed $$check"; \
 	done; \
+	echo "signoff: release 1.1 judged, the ECO follows"; \
+	if ! $(MAKE) --no-print-directory eco1-gds; then \
+	  failed="$$failed eco1-build"; \
+	else \
+	  tail -n +$$first $(LOGS)/times.txt | grep -E "^eco1" || true; \
+	  $(MAKE) --no-print-directory eco1-wires || failed="$$failed eco1-wires"; \
+	  signoff run signoff/che_eco1.toml -D base=$(BUILD) -D build=$(ECO1) --out build/signoff/eco1 --record -j 8 \
+	    | tee build/signoff/eco1.log || true; \
+	  tail -1 build/signoff/eco1.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-eco1"; \
+	  $(MAKE) --no-print-directory eco1-own-checks || failed="$$failed eco1-own-checks"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
@@ -349,3 +364,58 @@ slack-cts: cts
 
 stage-margins: slack-synth slack-place slack-cts route
 	$(PYTHON) flow/stage_margins.py --run $(BUILD)
+
+# FUNCTIONAL ECO 1: TAP ROUNDING
+# Release 1.1's sources stay as they are; the change is a set of patches in eco/, applied to a copy of the sources
+# under the ECO's build folder, where the patched case generator writes the patched bench's vectors. The patched
+# design is synthesized with the base's script and settings into its own folder.
+ECO1 ?= build/che_eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_JSON := eco/che_eco1.json
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco1-src eco1-synth
+
+eco1-src:
+	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new
+	@cp -r rtl model tb tests $(ECO1_SRC).new/
+	@for p in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC).new < $$p || { echo "eco1-src: $$p does not apply"; exit 1; }; done
+	@if [ -f eco/model.patch ]; then mv $(ECO1_SRC).new/tests/cases $(ECO1_SRC).new/tests/cases_1.1 && \
+	  $(PYTHON) $(ECO1_SRC).new/model/gen_cases.py --out $(ECO1_SRC).new/tests/cases \
+	  --release-cases $(ECO1_SRC).new/tests/cases_1.1 > /dev/null; fi
+	@rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC)
+	@echo "eco1-src: $(words $(ECO1_PATCHES)) patches applied in $(ECO1_SRC)"
+
+eco1-synth: eco1-src
+	$(MAKE) --no-print-directory synth BUILD=$(ECO1) DESIGN_JSON=$(ECO1_JSON)
+
+# The cone: the registers that the patched netlist changes, checked against eco/registers.txt, the gates copied into
+# the base's final database and the gates of the old cone that go. New flops join the clock branch of the named
+# register of their own unit.
+CELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS_SLOW := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_*x64_c2_bm_bist_slow_1p08V_125C.lib)
+ECO1_SIBLINGS := tap_floor=run u_postproc.tap_floor_q=u_postproc.shift_q[0]
+ECO1_CONE = $(OPENROAD) -python -exit eco/cone.py --base $(BUILD)/1_synth.v --patched $(ECO1)/1_synth.v \
+  --liberty $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) --expect eco/registers.txt --odb $(BUILD)/8_eco.odb \
+  --clock-sibling $(ECO1_SIBLINGS)
+ECO1_RUN = IN_ODB=$(BUILD)/8_eco.odb ECO_TAG=eco1 OUT_DIR=$(ECO1) $(OPENROAD) -exit -no_init flow/eco_extract.tcl && \
+  $(ECO1_CONE) --patch $(ECO1)/eco1_patch.tsv && \
+  IN_ODB=$(BUILD)/8_eco.odb OUT_DIR=$(ECO1) BASE_CHAINS=$(BUILD)/scan_chains.tsv SDC_FILE=flow/che_func.sdc \
+    $(OPENROAD) -exit -no_init eco/eco1.tcl
+ECO1_GDS_RUN = IN_DEF=$(ECO1)/eco1_final.def OUT_GDS=$(ECO1)/eco1_final.gds TOP=$(TOP) $(PYTHON_EXE) flow/gds.py
+
+.PHONY: eco1 eco1-gds
+
+eco1: eco-gds eco1-synth
+	$(call stage,eco1,$(BUILD)/8_eco.odb $(BUILD)/1_synth.v $(BUILD)/scan_chains.tsv $(ECO1)/1_synth.v eco/cone.py eco/registers.txt eco/eco1.tcl $(ECO_TCL),$(ECO1)/eco1_final.odb $(ECO1)/eco1_final.def $(ECO1)/scan_chains.tsv,$(ECO1_RUN))
+	@grep -E "^(cone|eco1): " $(LOGS)/eco1.log | grep -v "wires of" | tail -40
+
+eco1-gds: eco1
+	$(call stage,eco1-gds,$(ECO1)/eco1_final.def flow/gds.py $(SETUP_DIR)/setup.json,$(ECO1)/eco1_final.gds,$(ECO1_GDS_RUN))
+
+include eco/checks.mk
+
+# eco/che_eco1_frozen.toml is committed, so that the ECO's [frozen] check holds the ECO to what its cone allows; it
+# is made again from the base's final database and both netlists by this target.
+eco1-frozen: eco1-synth
+	$(ECO1_CONE) --frozen eco/che_eco1_frozen.toml

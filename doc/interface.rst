@@ -220,6 +220,10 @@ Reset values are those after ``rst_n``. Registers are in the ``clk`` domain and 
      - 0
      - ``[0]`` RUN. While RUN is 0 completed user slots are ignored (not dispatched and not counted), and every
        valid flag of word A is held clear, so each user's next slot after RUN is set again is rebuilt.
+
+       ``[1]`` TAP_FLOOR. At 0 the taps are rounded to nearest, at 1 they are floored as in release 1.1 (plan,
+       section Wiener filter). A write sets both bits and a read returns both, so software that writes only RUN
+       gets rounded taps.
    * - 0x0008
      - ``STATUS``
      - RO
@@ -305,10 +309,16 @@ Reset values are those after ``rst_n``. Registers are in the ``clk`` domain and 
      - (SRAM)
      - word B of user u, bits ``[63:32]``
 
-A write of any value to a counter clears it; a count in the same cycle as the clear is lost. Writing ``PILOT``,
-``WEIGHT``, ``NOISE_SCALE`` or ``TAP_SHIFT`` while user slots are in flight is allowed; a packet may then use the old
-or the new value for the whole slot or mixed between the two stages that read it, so software changes them only with
-RUN at 0 or between frames where exact results matter.
+A write of any value to a counter clears it; a count in the same cycle as the clear is lost.
+
+``PILOT``, ``WEIGHT``, ``NOISE_SCALE``, ``TAP_SHIFT`` and ``CTRL[1]`` (TAP_FLOOR) can be written while user slots
+are in flight. Each is read once in a pass: ``PILOT`` by the combiner as the pass starts, ``WEIGHT``, ``TAP_SHIFT``
+and TAP_FLOOR by the post-processor at the first estimate of the pass, and ``NOISE_SCALE`` when the noise floor is
+formed. A packet therefore uses either the old or the new value of each register throughout. TAP_SHIFT and
+TAP_FLOOR are copied together, so all taps of a packet and its noise floor use one scaling. Writes to several of
+these registers, or to both words of a Doppler set, can still fall on either side of the moment a register is read,
+and a packet may then combine old and new values. Software changes them with RUN at 0 or between frames where exact
+results matter.
 
 User context
 ~~~~~~~~~~~~

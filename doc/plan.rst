@@ -93,16 +93,70 @@ The tap history keeps H of the user's last three processed slots. With G0 = H of
 3) the history of slot s-j, taken as zero when j is greater than the history count h of the restore, and the four
 weights w0..w3 of the user's Doppler set (12-bit, weight 1.0 = 1024):
 
-  T(d) = sum over j of wj Gj(d), per part, 30 bits;
+  T(d) = sum over j of wj Gj(d), per part, 30 bits.
 
-  t(d) = saturate to 12 bits of (T(d) >> (10 + TAP_SHIFT)), with an arithmetic (floor) shift.
+The tap is T(d) scaled down by D = 2^(10 + TAP_SHIFT) and saturated to 12 bits. ``CTRL[1]`` (TAP_FLOOR) selects how
+the dropped bits are treated:
+
+  t(d) = saturate to 12 bits of floor((T(d) + D/2) / D), with TAP_FLOOR = 0 (the reset value),
+
+  t(d) = saturate to 12 bits of floor(T(d) / D), with TAP_FLOOR = 1.
+
+TAP_FLOOR = 0 rounds to nearest with ties toward plus infinity, and a tap that rounds to +2,048 is sent as +2,047.
+TAP_FLOOR = 1 is the arithmetic (floor) shift of release 1.1, kept so that taps can be compared with that release
+in the lab.
+
+Both come from one shifter. The filter register is shifted arithmetically by 9 + TAP_SHIFT, one is added unless
+TAP_FLOOR is set, and one more bit is dropped:
+
+  floor((floor(T(d) / 2^(9 + TAP_SHIFT)) + 1) / 2) = floor((T(d) + 2^(9 + TAP_SHIFT)) / D).
+
+At TAP_SHIFT 0 this reads bit 9 of T(d), below the bits that release 1.1 uses. Release 1.1's database already holds
+bits 8 and 9 of the filter register, so the increment is placed after the register and no register is added for the
+low bits. For any 30-bit T(d) the half-scaled value lies within +-2^20, so the increment cannot wrap at any
+TAP_SHIFT.
+
+The post-processor copies TAP_SHIFT and TAP_FLOOR together at the first estimate of a pass (``shift_q`` and
+``tap_floor_q``), so every tap of a packet and its noise floor use one scaling.
+
+Scaling error. Write T(d) = qD + r with 0 <= r < D, and take r as spread evenly. The floor leaves the error -r/D,
+whose mean is -(D-1)/(2D), about -0.5 LSB. Rounding leaves -r/D below D/2 and (D - r)/D from D/2 up. These cancel in
+pairs, r against D - r, except for the tie r = D/2, which always goes up by 1/2, so the mean is +1/(2D). The mean
+magnitude of the error is (D-1)/(2D) for the floor and exactly 1/4 LSB for rounding. Saturation is left out of
+these figures.
+
+The patched model prints the error of the taps that the workload run sends (each user slot with its longest
+history) against the unscaled T(d) / D, with ``python3 build/che_eco1/src/model/gen_cases.py workload --out DIR``
+after ``make eco1-src``. The run uses TAP_SHIFT 3 (D = 2^13) and 7,168 tap parts (224 user slots, 16 delays, I
+and Q):
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAP_FLOOR
+     - mean error, r spread evenly, D = 2^13 (LSB)
+     - mean error, workload (LSB)
+     - mean magnitude, workload (LSB)
+   * - 1 (floor)
+     - -(D-1)/(2D) = -0.4999
+     - -0.4801
+     - 0.4801
+   * - 0 (round)
+     - +1/(2D) = +0.0001
+     - +0.0218
+     - 0.2505
+
+The workload's rounded mean is +0.02 LSB rather than 0 because its power-of-two weights (such as 1,024 and 512)
+leave few distinct low bits in T(d) at TAP_SHIFT 3. Exact ties are then common, 4.3% of the tap parts against 1 in
+8,192 for evenly spread bits, and every tie goes up by half an LSB.
 
 Noise floor
 ~~~~~~~~~~~
 
-With the magnitude M(d) = abs(tI(d)) + abs(tQ(d)), the floor is F = (sum over d of M(d)) * NOISE_SCALE >> 8, so
-``NOISE_SCALE`` = 16 puts the floor at the mean magnitude. A tap with M(d) < F is sent as zero with its kept bit
-clear; the others are sent as they are with the kept bit set.
+With the magnitude M(d) = abs(tI(d)) + abs(tQ(d)) of the scaled taps, rounded or floored as the pass took them,
+the floor is F = (sum over d of M(d)) * NOISE_SCALE >> 8, so ``NOISE_SCALE`` = 16 puts the floor at the mean
+magnitude. A tap with M(d) < F is sent as zero with its kept bit clear; the others are sent as they are with the
+kept bit set.
 
 Scheduling
 ----------
