@@ -244,7 +244,9 @@ ci: flow-ci check-axi
 	$(MAKE) --no-print-directory eco1-check-axi
 
 # SIGN-OFF
-# The level is built through every stage, then judged by the sign-off run and the project's own checks. A failed
+# The level is built through every stage, then judged by the sign-off run and the project's own checks. The ECO's
+# stages run under a lock (flock $(ECO1).lock), so that an ECO started by hand while the base is judged is waited
+# for and then found up to date. A failed
 # check does not stop the others, so that one run reports every result, and the target fails at the end if any
 # did. Only SIGNOFF PASS counts as passed, since an open verdict also exits with 0. The clock tree is measured on
 # the final database with its extracted parasitics at the slow corner's capacitance.
@@ -273,7 +275,7 @@ signoff:
 	    CLOCK_SPEF=$(BUILD)/eco2_after_slow.spef || failed="$$failed $$check"; \
 	done; \
 	echo "signoff: release 1.1 judged, the ECO follows"; \
-	if ! $(MAKE) --no-print-directory eco1-gds; then \
+	if ! flock $(ECO1).lock $(MAKE) --no-print-directory eco1-gds; then \
 	  failed="$$failed eco1-build"; \
 	else \
 	  tail -n +$$first $(LOGS)/times.txt | grep -E "^eco1" || true; \
@@ -401,13 +403,14 @@ ECO1_CONE = $(OPENROAD) -python -exit eco/cone.py --base $(BUILD)/1_synth.v --pa
 ECO1_RUN = IN_ODB=$(BUILD)/8_eco.odb ECO_TAG=eco1 OUT_DIR=$(ECO1) $(OPENROAD) -exit -no_init flow/eco_extract.tcl && \
   $(ECO1_CONE) --patch $(ECO1)/eco1_patch.tsv && \
   IN_ODB=$(BUILD)/8_eco.odb OUT_DIR=$(ECO1) BASE_CHAINS=$(BUILD)/scan_chains.tsv SDC_FILE=flow/che_func.sdc \
-    $(OPENROAD) -exit -no_init eco/eco1.tcl
+    $(OPENROAD) -exit -no_init eco/eco1.tcl && \
+  IN_ODB=$(ECO1)/eco1_round1.odb OUT_DIR=$(ECO1) SDC_FILE=flow/che_func.sdc $(OPENROAD) -exit -no_init eco/eco1_round2.tcl
 ECO1_GDS_RUN = IN_DEF=$(ECO1)/eco1_final.def OUT_GDS=$(ECO1)/eco1_final.gds TOP=$(TOP) $(PYTHON_EXE) flow/gds.py
 
 .PHONY: eco1 eco1-gds
 
 eco1: eco-gds eco1-synth
-	$(call stage,eco1,$(BUILD)/8_eco.odb $(BUILD)/1_synth.v $(BUILD)/scan_chains.tsv $(ECO1)/1_synth.v eco/cone.py eco/registers.txt eco/eco1.tcl $(ECO_TCL),$(ECO1)/eco1_final.odb $(ECO1)/eco1_final.def $(ECO1)/scan_chains.tsv,$(ECO1_RUN))
+	$(call stage,eco1,$(BUILD)/8_eco.odb $(BUILD)/1_synth.v $(BUILD)/scan_chains.tsv $(ECO1)/1_synth.v eco/cone.py eco/registers.txt eco/eco1_common.tcl eco/eco1.tcl eco/eco1_round2.tcl $(ECO_TCL),$(ECO1)/eco1_final.odb $(ECO1)/eco1_final.def $(ECO1)/scan_chains.tsv,$(ECO1_RUN))
 	@grep -E "^(cone|eco1): " $(LOGS)/eco1.log | grep -v "wires of" | tail -40
 
 eco1-gds: eco1

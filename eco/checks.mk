@@ -8,7 +8,7 @@ ECO1_CLOCK_SPEF ?= $(ECO1)/eco1_after_slow.spef
 ECO1_LOGS := $(ECO1)/logs
 ECO1_AXI_FORMAL := $(ECO1)/formal/axi_multicycle
 
-.PHONY: eco1-wires eco1-picture eco1-check-axi eco1-check-reset eco1-check-scan eco1-check-cells eco1-check-clock eco1-views eco1-views-check \
+.PHONY: eco1-wires eco1-picture eco1-port-figures eco1-check-axi eco1-check-reset eco1-check-scan eco1-check-cells eco1-check-clock eco1-views eco1-views-check \
   eco1-own-checks
 
 # The proof and its register list are release 1.1's; only che_regs.sv and its package come from ECO1_SRC.
@@ -99,6 +99,12 @@ eco1-views-check: eco1-views
 	    || { grep -h "^views_readback: " $(ECO1_LOGS)/views_readback_$$corner.log; tail -5 $(ECO1_LOGS)/views_readback_$$corner.log; exit 1; }; \
 	done
 	@grep -h "^views_readback: \(PASS\|FAIL\)" $(addprefix $(ECO1_LOGS)/views_readback_,$(addsuffix .log,$(VIEW_CORNERS)))
+
+# The timing model's port figures of release 1.1 and of the ECO'd block, corner by corner, for the integration
+# notes (eco/port_figures.py). A report: it fails only when a figure is missing on either side.
+eco1-port-figures: views-check eco1-views-check
+	$(PYTHON) eco/port_figures.py $(LOGS) $(ECO1_LOGS) > $(ECO1_LOGS)/port_figures.log || { tail -3 $(ECO1_LOGS)/port_figures.log; exit 1; }
+	@tail -1 $(ECO1_LOGS)/port_figures.log
 
 # ALL OWN CHECKS
 # A failed check does not stop the others; the target fails at the end if any did.

@@ -1,102 +1,21 @@
-source flow/open.tcl
-source flow/reports.tcl
-source flow/dont_touch.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# TAP ROUNDING ECO, ROUND 1
+# The patch of eco/cone.py applied to the base's final database, placed, repaired for slews, loads and setup on
+# placement estimates, and routed; eco/eco1_round2.tcl then repairs it on its extraction.
+source eco/eco1_common.tcl
 
-set_thread_count 8
-set started [clock seconds]
-proc step_done {step} {
-  puts "eco1: $step done at [expr {[clock seconds] - $::started}] s"
-}
-
-# PARASITICS AS SIGN-OFF READS THEM
-# The base's final database was extracted in a session of its own (flow/eco_extract.tcl with ECO_TAG eco1).
-source flow/eco_parasitics.tcl
 read_extracted eco1_before
 report_corners eco1_before
 step_done "extraction"
 
-# START CELLS
-# snapshot, changed_nets and the antenna report reader below are those of flow/eco.tcl, written out again here
-# because release 1.1's flow scripts stay as they are.
-# Every instance of the base is recorded with its master, place and nets, and with its placement status and
-# dont_touch flag, which the ECO sets while it legalizes and repairs and gives back afterwards.
-proc snapshot {} {
-  set result {}
-  foreach inst [$::block getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
-    }
-    dict set result [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-  }
-  return $result
-}
-
-proc changed_nets {before} {
-  set nets {}
-  set seen {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    dict set seen $name 1
-    set now {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend now [$net getName] }
-    }
-    if {![dict exists $before $name]} {
-      lappend nets {*}$now
-      continue
-    }
-    lassign [dict get $before $name] master location orient old
-    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]
-        || $old ne $now} {
-      lappend nets {*}$now {*}$old
-    }
-  }
-  dict for {name entry} $before {
-    if {![dict exists $seen $name]} { lappend nets {*}[lindex $entry 3] }
-  }
-  return [lsort -unique $nets]
-}
-
 remove_fillers
 set start [snapshot]
-set start_status {}
-foreach inst [$block getInsts] {
-  dict set start_status [$inst getName] [list [$inst getPlacementStatus] [$inst isDoNotTouch]]
-}
-set start_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} { dict set start_nets [$net getName] [$net isDoNotTouch] }
-}
+record_start $out/eco1_start.tsv
+read_start $out/eco1_start.tsv
 global_route -start_incremental
 
 # NETLIST PATCH
 # eco/cone.py lists the patch: new nets and gates of the cone, the changed registers' new data nets, the new
 # flops with the register whose clock branch they join, and the gates of the old cone that nothing else reads.
-proc find_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} { error "eco1: the patch names instance $name, which the database does not hold" }
-  return $inst
-}
-
-proc find_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} { error "eco1: the patch names net $name, which the database does not hold" }
-  return $net
-}
-
-proc find_iterm {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { error "eco1: [$inst getName] has no pin $pin" }
-  return $iterm
-}
-
 set new_flops {}
 set clock_of {}
 set removed 0
@@ -153,14 +72,6 @@ puts "eco1: patch applied, $added cells added, $removed removed, $empty empty ne
 # A new cell starts at the mean place of the placed cells it shares nets with; cells that only meet other new
 # cells take their places in later passes. The legalizer then moves only new cells, since every start cell is
 # locked for that moment.
-proc new_insts {} {
-  set result {}
-  foreach inst [$::block getInsts] {
-    if {![dict exists $::start [$inst getName]]} { lappend result $inst }
-  }
-  return $result
-}
-
 proc neighbour_center {inst placed} {
   set sum_x 0
   set sum_y 0
@@ -244,64 +155,58 @@ for {set pass 0} {$pass < 40} {incr pass} {
   dict for {inst place} $moves { $inst setLocation {*}$place }
 }
 
-# LOADS ON START NETS
-# The patch joins a cone input at the net of the register or port buffer that drives it. Where that net is over
-# the fanout limit of 8, the new pin moves to the nearest net of the same buffer tree that has room.
-proc input_sinks {net} {
-  set count 0
-  foreach iterm [$net getITerms] { incr count [$iterm isInputSignal] }
-  return $count
-}
-
-proc distance {inst other} {
-  lassign [$inst getLocation] x y
-  lassign [$other getLocation] ox oy
-  expr {abs($x - $ox) + abs($y - $oy)}
-}
-
-proc buffer_tree {net} {
-  set result [list $net]
-  set index 0
-  while {$index < [llength $result]} {
-    foreach iterm [[lindex $result $index] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} { lappend result $output }
-      }
-    }
-    incr index
-  }
-  return $result
-}
-
-set moved_loads 0
+# ISOLATION OF START NETS
+# A cone input joins the database net of the register, port buffer or gate that drives it. That driver was sized
+# for its own loads and is held below, as is its net, so the new pins of each start net move behind a new
+# sg13g2_buf_4 placed at the driver, and the start net takes one load more. Where that puts the start net over the
+# fanout limit of 8, its start loads nearest the driver join the buffer too. In the first trial the new pins on
+# u_postproc.shift_q[2]'s net put 0.113 pF on the flop's output (1.6 ns of the worst path).
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set new_pins {}
 foreach inst [new_insts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[input_sinks $net] <= 8} continue
-    set best {}
-    foreach candidate [buffer_tree $net] {
-      if {[input_sinks $candidate] >= 8} continue
-      foreach driver [$candidate getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set d [distance $inst [$driver getInst]]
-        if {$best eq {} || $d < [lindex $best 0]} { set best [list $d $candidate] }
-      }
-    }
-    if {$best eq {}} continue
-    $iterm disconnect
-    $iterm connect [lindex $best 1]
-    incr moved_loads
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $start_nets [$net getName]]} { dict lappend new_pins [$net getName] $iterm }
   }
 }
-puts "eco1: $moved_loads new pins moved to buffer tree nets with room"
+set isolated 0
+set start_moved 0
+dict for {name iterms} $new_pins {
+  set net [find_net $name]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL"} { error "eco1: the start net $name has no driving cell to isolate" }
+  set buffer [odb::dbInst_create $block $buffer_master "eco1_iso_$isolated"]
+  set output [odb::dbNet_create $block "eco1_iso_net_$isolated"]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  if {[input_sinks $net] > 8} {
+    set loads [lsort -integer -index 0 [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
+      list [distance $driver [$iterm getInst]] $iterm
+    }]]
+    foreach entry [lrange $loads 0 [expr {[input_sinks $net] - 9}]] {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $output
+      incr start_moved
+    }
+  }
+  incr isolated
+}
+puts "eco1: $isolated start nets isolated by a buffer at their driver, $start_moved start loads moved behind it"
 
-# A start net that the new pins still take over the limit gets a buffer of its own for them, with the start
-# loads nearest them when the net would otherwise keep nine. The repair below cannot do it, since it may not
-# rewire the start cells (RSZ-3006 in the first trial).
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+# A net that the new pins take over the limit gets buffers of its own for them, eight loads each, placed at the
+# loads' mean place.
 set split 0
 set over {}
 foreach inst [new_insts] {
@@ -351,7 +256,7 @@ dict for {name net} $over {
   }
   if {[input_sinks $net] > 8} { error "eco1: $name still drives [input_sinks $net] pins after its split" }
 }
-puts "eco1: [dict size $over] start nets over the fanout limit split with $split buffers"
+puts "eco1: [dict size $over] nets over the fanout limit split with $split buffers"
 
 # CLOCK TAPS
 # A new flop joins the leaf net of its sibling register where that net has fewer than eight sinks (the fanout
@@ -454,207 +359,34 @@ foreach chain [lsort -integer [dict keys $chains]] {
 close $handle
 global_connect
 
-proc lock_start_cells {} {
-  dict for {name entry} $::start_status {
-    set inst [$::block findInst $name]
-    if {$inst ne "NULL" && [lindex $entry 0] ni {FIRM LOCKED COVER}} { $inst setPlacementStatus LOCKED }
-  }
-}
-
-proc release_start_cells {} {
-  dict for {name entry} $::start_status {
-    set inst [$::block findInst $name]
-    if {$inst ne "NULL"} { $inst setPlacementStatus [lindex $entry 0] }
-  }
-}
-
+global_connect
 lock_start_cells
 detailed_placement
 release_start_cells
 step_done "patch and placement"
 
-# HELD START CELLS AND NETS
-# Only the new cells and nets may be sized or buffered: every start cell and net is dont_touch while a repair runs,
-# so that the placement of the base stands. With the cells alone held, repair_design stops on start nets whose loads
-# it may not rewire (RSZ-3006).
-proc hold_start {} {
-  dict for {name entry} $::start_status {
-    set inst [$::block findInst $name]
-    if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
-  }
-  dict for {name held} $::start_nets {
-    set net [$::block findNet $name]
-    if {$net ne "NULL"} { $net setDoNotTouch 1 }
-  }
-}
-
-proc release_start {} {
-  dict for {name entry} $::start_status {
-    set inst [$::block findInst $name]
-    if {$inst ne "NULL"} { $inst setDoNotTouch [lindex $entry 1] }
-  }
-  dict for {name held} $::start_nets {
-    set net [$::block findNet $name]
-    if {$net ne "NULL"} { $net setDoNotTouch $held }
-  }
-}
-
-set_dont_use [get_lib_cells */sg13g2_buf_1]
-set_dont_use [get_lib_cells */sg13g2_buf_2]
-
-# ROUTING OF CHANGED NETS
-# The wires of every net whose pins changed since the snapshot are removed and routed again; every other wire
-# stays. A pin without an access point (DRT-1231) stops the router on a net that kept its wires: the nets named in
-# the message lose their wires too and the router runs once more; a second stop fails the stage. Antennas are
-# mended by diodes beside the violated pins, and each round routes the changed nets again (at most three rounds).
-proc eco1_detailed_route {} {
-  global out block
-  if {![catch {detailed_route -output_drc $out/eco1_drc.rpt -verbose 1} message]} return
-  puts "eco1: detailed routing stopped: $message"
-  if {![string match *1231* $message]} { error $message }
-  set nets {}
-  foreach word [regexp -all -inline {[^\s,:;']+} $message] {
-    set net [$block findNet $word]
-    if {$net ne "NULL"} { lappend nets $net }
-    set slash [string last / $word]
-    if {$slash > 0} {
-      set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
-      if {$inst ne "NULL"} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [$iterm getNet] }
-        }
-      }
-    }
-  }
-  if {![llength $nets]} { error "eco1: the router's message names no net or pin of the database" }
-  global_route -start_incremental
-  foreach net [lsort -unique $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco1: wires of [$net getName] removed for the retry"
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $out/eco1_drc.rpt -verbose 1
-}
-
-proc antenna_pins {report} {
-  set pins {}
-  set handle [open $report r]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^Net: (\S+)} $line - net]} continue
-    if {[regexp {^\s+Pin:\s+(\S+)} $line - pin]} continue
-    if {[string match "*(VIOLATED)*" $line]} { dict set pins $pin $net }
-  }
-  close $handle
-  return $pins
-}
-
-proc route_changed {before round} {
-  global block out cells
-  set changed [changed_nets $before]
-  set destroyed 0
-  foreach name $changed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco1: round $round, [llength $changed] nets changed, $destroyed routed wires removed"
-  global_route -end_incremental -congestion_report_file $out/eco1_congestion_$round.rpt
-  step_done "round $round global route"
-  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-  eco1_detailed_route
-  step_done "round $round detailed route"
-
-  set diode_master [[ord::get_db] findMaster [lindex $cells(antenna) 0]]
-  set rounds 0
-  while {[check_antennas -report_file $out/eco1_antenna_${round}_$rounds.rpt] && $rounds < 3} {
-    set pins [antenna_pins $out/eco1_antenna_${round}_$rounds.rpt]
-    if {![dict size $pins]} { error "eco1: check_antennas reports violations but names no violated pin" }
-    global_route -start_incremental
-    set snapshot [snapshot]
-    set diodes 0
-    dict for {name net_name} $pins {
-      set slash [string last / $name]
-      set inst [find_inst [string range $name 0 [expr {$slash - 1}]]]
-      set iterm [find_iterm $inst [string range $name [expr {$slash + 1}] end]]
-      lassign [$iterm getAvgXY] - x y
-      set diode [odb::dbInst_create $block $diode_master "eco1_diode_${round}_${rounds}_$diodes"]
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      connect_diode $diode [$iterm getNet]
-      incr diodes
-    }
-    global_connect
-    lock_start_cells
-    detailed_placement
-    release_start_cells
-    foreach name [changed_nets $snapshot] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-    puts "eco1: round $round, antenna round $rounds, $diodes diodes"
-    eco1_detailed_route
-    incr rounds
-  }
-  step_done "round $round antenna repair"
-}
-
-# ROUND 1: SLEWS AND LOADS ON PLACEMENT ESTIMATES
-# The new nets have no extracted parasitics yet, so the first repair reads every net as placement estimates it and
-# mends slews, loads and fanout on the new nets alone; timing waits for the extraction of round 1.
+# REPAIR ON PLACEMENT ESTIMATES
+# The new nets have no extracted parasitics yet, so this round reads every net as placement estimates it, with
+# the fitted RC of the flow. Slews, loads and fanout are repaired, then setup to a margin of 0.3 ns, with every
+# start cell and net held, so that only new cells are sized and new nets buffered. The margin covers what the
+# first trial's cone lost from placement estimates to extraction; round 2 repairs on the extraction itself.
 report_stage eco1_patched
 estimate_parasitics -placement
 hold_start
 repair_design_free
+repair_setup 0.3
 release_start
 lock_start_cells
 detailed_placement
 release_start_cells
+report_stage eco1_placed
 step_done "round 1 repair"
+
 route_changed $start 1
-write_extracted eco1_round1
-read_extracted eco1_round1
-report_stage eco1_round1
-step_done "round 1 extraction"
-
-# ROUND 2: TIMING ON THE EXTRACTED ROUND 1
-# Setup, hold and slews again, now on extracted parasitics, with the start cells and nets held as before. Only the
-# nets that this repair changes are routed again.
-global_route -start_incremental
-set before [snapshot]
-hold_start
-repair_all 0.02 0.03
-release_start
-lock_start_cells
-detailed_placement
-release_start_cells
-step_done "round 2 repair"
-if {[llength [changed_nets $before]]} {
-  route_changed $before 2
-} else {
-  global_route -end_incremental
-  puts "eco1: round 2 changed no net"
-}
 set violations [detailed_route_num_drvs]
-puts "eco1: $violations violations after detailed routing"
-check_antennas -report_file $out/eco1_antenna.rpt
-
-# FILL AND RESULT
-place_fill
-write_db $out/eco1_final.odb
-write_def $out/eco1_final.def
-step_done "write"
-
-write_extracted eco1_after
-read_extracted eco1_after
-report_stage eco1
-step_done "extraction"
-
-if {$violations} { error "$violations routing violations remain" }
+puts "eco1: round 1, $violations violations after detailed routing"
+if {$violations} { error "$violations routing violations remain after round 1" }
+write_db $out/eco1_round1.odb
+step_done "round 1 write"
+write_extracted eco1_round1
+step_done "round 1 extraction"

@@ -1,5 +1,5 @@
 """Draws the ECO's picture from the boxes of eco/picture_boxes.py: the whole die with the start cells in grey, and
-beside it the region of the change enlarged, with the added cells in red, the new flops in black and the removed
+beside it the cone's region enlarged, with the added cells in red, the new flops in black and the removed
 gates of the old cone in blue, drawn where they stood in the base.
 
 Run as: IN_BOXES=FILE OUT_PNG=FILE python eco/picture.py (the kit's Python with the klayout module).
@@ -33,13 +33,12 @@ with open(os.environ["IN_BOXES"]) as handle:
 if not boxes["added"] or not boxes["flop"]:
     raise SystemExit("picture: the boxes hold no added cell or no new flop")
 
-# The change's region: every added, new and removed cell, with a margin, drawn again at a scale that fills the
-# die's height right of the die.
-changed = db.DBox()
-for kind in ("removed", "added", "flop"):
-    for box in boxes[kind]:
-        changed += box
-changed = changed.enlarged(40.0, 40.0)
+# The change's region: a square of 300 um around the median place of the added cells, where the cone lies, drawn
+# again at a scale that fills the die's height right of the die. Buffers at the start nets' drivers lie outside it.
+xs = sorted(box.center().x for box in boxes["added"])
+ys = sorted(box.center().y for box in boxes["added"])
+middle = db.DPoint(xs[len(xs) // 2], ys[len(ys) // 2])
+changed = db.DBox(middle.x - 150.0, middle.y - 150.0, middle.x + 150.0, middle.y + 150.0)
 scale = die.height() / changed.height()
 shift = db.DVector(die.right + 200.0 - changed.left * scale, die.bottom - changed.bottom * scale)
 
@@ -102,4 +101,5 @@ view.max_hier()
 view.zoom_box(frame)
 height = 700
 view.save_image(os.environ["OUT_PNG"], round(height * frame.width() / frame.height()), height)
-print(f"picture: {os.environ['OUT_PNG']}, change region {changed.width():.0f} x {changed.height():.0f} um")
+print(f"picture: {os.environ['OUT_PNG']}, enlarged region {changed.left:.0f} to {changed.right:.0f} um by "
+      f"{changed.bottom:.0f} to {changed.top:.0f} um")

@@ -1,7 +1,8 @@
 """Counts the nets whose routed wires differ between the base's final database and the ECO's.
 
-Run as: openroad -python -exit eco/wire_diff.py BASE.odb ECO.odb [--list FILE]. A net's wire is compared opcode by
-opcode with its coordinates and data, so a net routed again along the same path counts as unchanged. Clock nets are
+Run as: openroad -python -exit eco/wire_diff.py BASE.odb ECO.odb [--list FILE]. A net's wire is decoded and
+compared step by step (opcode, layer, points and vias; patches are compared by opcode and layer only), so a net
+routed again along the same path counts as unchanged. Clock nets are
 counted apart, with their names, since the ECO must not move the tree's wires unnoticed.
 """
 
@@ -23,8 +24,23 @@ def wires(path):
         wire = net.getWire()
         digest = hashlib.sha1()
         if wire is not None:
-            for index in range(wire.count()):
-                digest.update(repr((wire.getOpcode(index), wire.getCoord(index), wire.getData(index))).encode())
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            while True:
+                op = decoder.next()
+                if op == odb.dbWireDecoder.END_DECODE:
+                    break
+                layer = decoder.getLayer()
+                item = [op, layer.getName() if layer else None]
+                if op == odb.dbWireDecoder.POINT:
+                    item.append(tuple(decoder.getPoint()))
+                elif op == odb.dbWireDecoder.POINT_EXT:
+                    item.append(tuple(decoder.getPoint_ext()))
+                elif op == odb.dbWireDecoder.VIA:
+                    item.append(decoder.getVia().getName())
+                elif op == odb.dbWireDecoder.TECH_VIA:
+                    item.append(decoder.getTechVia().getName())
+                digest.update(repr(item).encode())
         clock = net.getSigType() == "CLOCK" or any(
             iterm.getMTerm().getName() == "CLK" and iterm.isInputSignal() for iterm in net.getITerms())
         result[net.getName()] = (digest.hexdigest() if wire is not None else None, clock)

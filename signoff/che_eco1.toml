@@ -23,6 +23,31 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the tap rounding replaces the cone of the scaled tap registers and of CTRL's read bit 1, and adds the CTRL[1] flop and its per-pass copy"
 
 # The kit's main rules only, as at a release of a block of this size.
+# ECO BOUNDS
+# Derived in the plan (section Functional ECO: tap rounding, Bounds) from the patch's cone and the trial of the ECO
+# stage in run r15: 397 cells added (the cone's 307 gates, 2 flops and 1 tie cell, 63 buffers at the start nets that
+# the cone reads and 24 fanout buffers; repair added none), the 253 gates of the old cone removed, no start cell
+# resized or moved, 820 nets rerouted.
+[[goal]]
+figure = "cells_added"
+max = 437
+
+[[goal]]
+figure = "cells_removed"
+max = 253
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
 [decks]
 extra_rules = false
 
