@@ -176,3 +176,61 @@ floorplan, forced by the first global route, went through the same review (19).
      - A 140 um corridor without cell rows between the two SRAM columns, paid for by the logic column.
      - Global route without overflow and detailed routing without violations (runs r07 and r09; run r13 at
        sign-off: routing, DRC and LVS passed).
+
+
+The tap rounding of release 1.2, made as an ECO on the routed database of release 1.1, was reviewed by reading its
+plan against the specification and release 1.1's RTL, scripts and documents (20 to 23). Each fault was shown by a
+case worked through that plan, and the plan carries every fix. Bench runs named here are those of the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - TAP_FLOOR read live from ``CTRL`` mixes two scalings in one packet. A write between filter steps 10 and 11
+       rounds delays 0 to 4 and floors delays 5 to 15, and the noise floor is formed from the mix. Rounding at
+       TAP_SHIFT 0 also needs bit 9 of the filter output, which release 1.1 never reads.
+     - serious
+     - TAP_FLOOR is copied with TAP_SHIFT at the first estimate of a pass (``u_postproc.tap_floor_q`` beside
+       ``shift_q``), so a packet's taps and noise floor use one scaling. Release 1.1's database already holds bits
+       8 and 9 of the filter register, so the rounding shifts the register one bit short, increments and drops the
+       last bit, and no register is added for the low bits.
+     - Run ``workload``: from packet 120 to 152, ``CTRL`` is written every 60 to 240 cycles, alternately 3 and 1.
+       Each packet must match its rounded or its floored vector whole, and both kinds must occur. It was seen to
+       fail on 5 packets with a copy of the RTL that reads TAP_FLOOR live. Run ``phases`` for ties at TAP_SHIFT 0,
+       4 and 15.
+   * - 21
+     - A ``nets_rerouted`` bound taken from the cone alone cannot hold. The router also moves neighbouring nets and
+       clock wires, and the base's ECO answers DRT-1231 by rerouting every signal net (about 100,000).
+     - serious
+     - The goals' bounds come from a measured trial of the ECO stage. On DRT-1231 the stage removes the wires of the
+       nets that the message names and routes once more, and fails if that retry stops too. Clock nets whose wires
+       changed are counted, ``check-clock`` runs before and after, and the clock nets are held if they move.
+     - Run r15 (``runs/r15_eco1_tap_rounding.rst``): the goals of ``signoff/che_eco1.toml`` passed with 820 nets
+       rerouted against the bound of 1,000; ``make eco1-wires`` counted 175 start nets with new wires, 8 of them
+       clock nets, and ``check-clock`` read 0.562 ns of skew before and after, so no clock net was held. The router
+       met no pin without access in r15, so the retry on named nets (``eco/eco1_common.tcl``) has not run yet.
+   * - 22
+     - ``CTRL`` loads from the registered write data one cycle after the slave's access engine takes the write,
+       and that cycle need not end on an AXI edge. A proof that counts ``CTRL[1]`` among the AXI-edge registers
+       fails in two steps.
+     - minor
+     - The proof keeps its registers. The ECO's sign-off shows instead that the AXI multicycle paths gain no new
+       endpoint.
+     - ``make eco1-check-axi`` (the AXI proof on the patched ``che_regs``), and the exceptions check of
+       ``signoff/che_eco1.toml`` in run r15, with exception and endpoint counts before and after.
+   * - 23
+     - A ``cells_moved`` goal of 0 conflicts with repair, since an upsized start cell either overlaps its neighbour
+       or moves. The gates removed from the old cone fail the ``[frozen]`` placement check.
+     - serious
+     - Every start cell and net is dont_touch and locked while the ECO repairs and legalizes, so no start cell is
+       resized or moved. The removed gates of the old cone and the new flops stand under ``except`` in
+       ``eco/che_eco1_frozen.toml``, which ``eco/cone.py`` generates from the patch's cone (``make eco1-frozen``)
+       and not from the ECO's result. The bounds come from the trial.
+     - The ``[frozen]`` check of ``signoff/che_eco1.toml`` in run r15, passed with its 255 exceptions (253
+       removed gates, 2 new flops), and its goals: 0 start cells resized or moved.

@@ -8,8 +8,11 @@ pins are TopMetal1 straps over the full height, and TopMetal2 belongs to the chi
 behaviour are specified in che interface (``doc/interface.rst``), and the floorplan behind the pin map is in the
 plan (``doc/plan.rst``, section Floorplan).
 
-Figures name the run that made them. Release 1.1 comes from run r14 (record ``runs/r14_rc_arrival_fit.rst``), which
-rebuilt the frozen RTL with new pre-route RC values and stage margins and nothing else changed. The views, the
+Figures name the run that made them. Release 1.2 is release 1.1's block changed by the tap rounding ECO, signed off
+in run r15 (record ``runs/r15_eco1_tap_rounding.rst``); what it changes for the chip is in section Release 1.2: tap
+rounding, and everything else below holds for both releases. Release 1.1 comes from run r14 (record
+``runs/r14_rc_arrival_fit.rst``), which rebuilt the frozen RTL with new pre-route RC values and stage margins and
+nothing else changed; run r15 rebuilt it again with the same figures. The views, the
 sign-off status and the open items below are r14's. The pin map, clock, power and scan figures come from run r13
 (record ``runs/r13_closure_signoff.rst``), most of them from the database that its ECO wrote
 (``build/che/8_eco.odb``), and were not read again on r14 unless the text says so.
@@ -396,12 +399,47 @@ one instance of a small top and compares 18 port figures (setup and hold at inpu
 rise and fall) with the block timed on its own parasitics. It passed at all three corners, every figure within
 1 ps of the block's own timing.
 
+Release 1.2: tap rounding
+-------------------------
+
+Release 1.2 is release 1.1's routed block changed by a functional ECO (plan, section Functional ECO: tap rounding),
+signed off with ``signoff/che_eco1.toml``. What changes for the chip:
+
+- Register map. ``CTRL[1]`` is TAP_FLOOR, RW, reset 0 (che interface, section Registers). At 0 the taps are rounded
+  to nearest, at 1 they are floored as in release 1.1. RUN stays ``CTRL[0]``; a write sets both bits and a read
+  returns both, so software that writes only RUN gets rounded taps. TAP_FLOOR is taken with TAP_SHIFT at the first
+  estimate of a pass, so a write while user slots are in flight gives each packet one scaling.
+- Taps. With TAP_FLOOR at 0 every tap can differ from release 1.1's by one LSB, and the kept flags follow the
+  rounded taps. Packet format, timing of the tap port, the array hold (643 cycles), 112 users a slot and the latency
+  (1,155 cycles) are unchanged.
+- Ports, pins, pin order, outline, abstract. Unchanged: the ``[frozen]`` check of ``signoff/che_eco1.toml`` keeps
+  ports, pins, pin order, outline, the placement of every start cell and the clock tree, and the ECO's ``che.lef``
+  is written from a database with the same outline and pins.
+- Masks. The block has no spare cells, so the ECO adds and removes standard cells and routes their nets on Metal1
+  to Metal5: an all-layer change. Every front-end and metal mask over the block's area changes, TopMetal1 and
+  TopMetal2 do not. The chip takes the ECO's GDS whole (``build/che_eco1/eco1_final.gds``).
+- Scan. Chains 1 and 2 grow by one flop each: chain 1 has 1,559 flops (``u_postproc.tap_floor_q`` ahead of ``u_postproc.shift_q[0]``) and chain 2 has 1,559
+  (``tap_floor`` ahead of ``run``), 11,518 flops in all. The new flops sit ahead of their sibling registers, so
+  the chains keep their ends, and the tester's patterns must be regenerated from ``build/che_eco1/scan_chains.tsv``.
+- Timing views. The port figures of the timing models (setup and hold at inputs, clock to output at outputs, rise
+  and fall, 18 at each of slow, typ and fast) moved by 1 ps at most from release 1.1's (``eco/port_figures.py``
+  on both read-back logs, run r15): the ECO touched no port path beyond the wires that the router moved.
+- Power. 74.78 mW on the workload at the typical corner against release 1.1's 74.76 mW, and the same static drop
+  (0.198% on the worst rail), from sign-off in run r15.
+
+``make eco1-views-check`` writes the views of the ECO'd block into ``build/che_eco1/views/`` as ``make views`` does
+for release 1.1 (each corner in a session of its own) and reads them back. On run r15 it wrote ``che.lef`` of 2,796 x 1,882.44 um with 232 pins and blockages on Metal1 to Metal5,
+the timing models and parasitics at slow, typ and fast (100,251 nets), the SDC of each mode, both netlists and the GDS,
+and the read-back passed at all three corners, 18 figures within 20 ps of the block's own timing, every one of them within 1 ps.
+
 Open items
 ----------
 
-The block is signed off. Run r14 gave SIGNOFF PASS with 29 checks passed, on its final database and GDS in
-``func`` and ``shift`` at every corner, and every own check of the project passed, the RC correlation among them
-(``runs/r14_rc_arrival_fit.rst``). A few thin margins remain:
+Both releases are signed off. Run r15 gave SIGNOFF PASS for release 1.2 (``signoff/che_eco1.toml``, 30 checks
+passed) and again for release 1.1 (``signoff/che.toml``, 29 checks passed), and every own check passed on both
+databases (``runs/r15_eco1_tap_rounding.rst``). Release 1.2 keeps release 1.1's margins: setup +0.034 ns, hold
++0.034 ns and ``clk`` skew 0.562 ns in r15, and the rounded taps' own paths have +0.09 ns at the slow corner. The
+table gives release 1.1's thin margins as run r14 read them:
 
 .. list-table::
    :header-rows: 1

@@ -888,3 +888,169 @@ read -0.338 ns before repair and +0.202 ns after it, and the routed database, ex
 setup at +0.006 ns with no slew or capacitance miss. After the ECO, sign-off read setup +0.034 ns and hold
 +0.034 ns, and all 500 of the worst endpoints' global-route arrivals lay within 5% of the extracted ones (record
 ``runs/r14_rc_arrival_fit.rst``).
+
+Functional ECO: tap rounding
+----------------------------
+
+Release 1.2 rounds the taps (section Wiener filter) by a change to release 1.1's signed-off database, not by a new
+build. ``rtl/``, the bench, the model, the cases, the constraints and the flow scripts stay those of release 1.1, so
+``make signoff`` still builds release 1.1 and signs it off with ``signoff/che.toml``. Every change of the ECO is a
+patch in ``eco/`` (``rtl.patch``, ``model.patch``, ``tb.patch``), which ``make eco1-src`` applies to a copy of the
+sources in ``build/che_eco1/src``, where the patched case generator writes the patched bench's vectors. The
+patched design (``eco/che_eco1.json``) is synthesized by the base's script and settings (``make eco1-synth``), and
+its sign-off configuration is ``signoff/che_eco1.toml``.
+
+The cone
+~~~~~~~~
+
+``eco/cone.py`` simulates the base's and the patched synthesized netlists on the same 4,096 random values of every
+register output, input port and SRAM output. A register of the patched netlist whose data or reset pin differs on
+any pattern from the base's register of the same name, or that the base lacks, is changed. It found the 15
+registers of ``eco/registers.txt``, and stops if it finds others:
+
+- ``tap_floor`` (``CTRL[1]``, new, in the register file on ``clk``) and ``u_postproc.tap_floor_q`` (its per-pass
+  copy beside ``shift_q``, new, on the post-processor's gated clock);
+- ``u_postproc.t_q[0]`` to ``t_q[11]``, the scaled taps;
+- ``u_regs.other_read_q[1]``, the read data of ``CTRL`` bit 1.
+
+Their fan-in cones in the patched netlist hold 738 gates, 431 of them buffers that ABC put in for its own wire-less
+timing. The base lost its synthesis buffers at the floorplan (``remove_buffers``) and was buffered again by repair,
+so the buffers are not copied: each of their loads takes the buffer's input net. The 307 gates left are copied into
+the base's final database with new names, and each cone input is joined at the database net of the register, SRAM
+or input port buffer that drives it. The gates of the old cone that only the changed registers' old data pins read,
+254 with one antenna diode, are removed. ``u_postproc.filter_q[8]`` fed only the old cone's shifter and
+has no use in the patched netlist; it stays in the database, on its scan chain, with no functional load.
+
+The stage
+~~~~~~~~~
+
+``make eco1`` extracts ``build/che/8_eco.odb`` as sign-off extracts (slow and fast capacitance scaled as sign-off
+scales them), writes the patch list with ``eco/cone.py`` and runs two rounds, each in a session of its own
+(``eco/eco1.tcl``, ``eco/eco1_round2.tcl``, with the procedures of ``eco/eco1_common.tcl``):
+
+1. Fill is removed, and every start cell with its place, status and nets is recorded. The patch is applied by name
+   (instances, pins and nets of the patch list).
+2. Each new flop takes the place of the register whose clock branch it joins. Each new gate starts at the mean place
+   of its placed neighbours and then moves, 40 times over, to the mean of all its neighbours, so that the cone
+   settles between the registers it reads and those it feeds.
+3. Each start net that the cone reads passes its new pins to a new sg13g2_buf_4 placed at its driver, so the start
+   net takes one load more and its driver, which may not be resized, no new wire. Where that would put a start net
+   over the fanout limit of 8, its start loads nearest the driver move behind the buffer too. A net that the new
+   pins take over the limit gets sg13g2_buf_4 buffers of eight loads each.
+4. Every start cell is locked while the legalizer places the new cells, and is given back its status afterwards, so
+   only new cells move. Every start cell and start net is dont_touch while repair runs, so no start cell is resized
+   or moved and no start net is buffered.
+5. Round 1 times every net as placement estimates it with the flow's fitted RC, repairs slews, loads and fanout and
+   then setup to a margin of 0.3 ns. The wires of every net whose pins changed are removed and only those nets are
+   routed again (global route in incremental mode, then detailed route). A pin without an access point (DRT-1231)
+   makes the stage remove the wires of the nets that the message names and route once more; a second stop fails the
+   stage. Antennas get a diode beside each violated pin, at most three rounds. The result is extracted.
+6. Round 2 reads round 1's database with that extraction, repairs slews, setup (margin 0.02 ns) and hold (0.03 ns)
+   with the same holds, and routes again only the nets that it changed. Fill, the final database and DEF, their
+   extraction and the GDS (``make eco1-gds``) follow.
+
+New flops
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - clock branch
+     - tap (sinks after the ECO)
+     - scan chain
+   * - ``tap_floor``
+     - ``clk``, the register file's branch, beside ``run``
+     - ``clk_tap_202`` (5 sinks)
+     - 2, ahead of ``run``
+   * - ``u_postproc.tap_floor_q``
+     - ``clk`` through the post-processor's clock gate, beside ``shift_q[0]``
+     - ``u_postproc_u_gate_post_tap_22`` (6 sinks)
+     - 1, ahead of ``shift_q[0]``
+
+Each flop joins its sibling register's own leaf, which has room under the fanout limit, so no tap is added and none
+stands under ``except``. Each enters a chain of its own clock, ahead of the chain's nearest flop, which is the
+sibling itself, and takes its scan enable from the nearest ``scan_en`` leaf with room. The chains after the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops, release 1.1
+     - flops, release 1.2
+   * - 0
+     - ``clk``
+     - 1,557
+     - 1,557
+   * - 1
+     - ``clk``
+     - 1,558
+     - 1,559
+   * - 2
+     - ``clk``
+     - 1,558
+     - 1,559
+   * - 3
+     - ``clk``
+     - 1,557
+     - 1,557
+   * - 4 to 6
+     - ``clk``
+     - 1,558 each
+     - 1,558 each
+   * - 7
+     - ``clk_sample``
+     - 612
+     - 612
+   * - all
+     -
+     - 11,516
+     - 11,518
+
+Bounds
+~~~~~~
+
+The goals of ``signoff/che_eco1.toml`` bound what the ECO may change, from the cone and the trial run of the stage
+(run r15, which is also the run signed off):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - figure
+     - from the cone
+     - trial (run r15)
+     - bound and why
+   * - ``cells_added``
+     - 310 cells of the patch (307 gates, 2 flops, 1 tie cell), one buffer for each of the 63 start nets that the
+       cone reads, 24 buffers for the new nets over the fanout limit: 397
+     - 397 (repair added no buffer; antenna diodes are not counted)
+     - at most 437: the cone's 397 and 40 (10%) for repair buffers, which the trial did not need
+   * - ``cells_removed``
+     - the old cone's 253 gates (its one antenna diode is not counted)
+     - 253
+     - at most 253, the cone's own count
+   * - ``cells_resized``
+     - 0: every start cell is dont_touch during repair
+     - 0
+     - at most 0
+   * - ``cells_moved``
+     - 0: every start cell is locked during legalization
+     - 0
+     - at most 0
+   * - ``nets_rerouted``
+     - 786 nets that the stage changed: 397 new, 253 removed with the old cone, and 136 start nets whose pins
+       changed, whose wires it removed
+     - 820; ``eco/wire_diff.py`` finds 175 start nets with new wires, so the router moved 39 that the stage had not
+       unrouted, 6 of them clock nets
+     - at most 1,000: the trial's 820 and about 20% for a router that moves more neighbours
+
+The bounds hold the ECO to its cone: a patch that copies more than its cone, a repair that grows, or a router that
+reroutes beyond its neighbours fails the goals. The trial was the first full run of the ECO stage in run r15,
+whose steps and figures the signed-off run repeated (record ``runs/r15_eco1_tap_rounding.rst``). Its figures are
+those of the ``[frozen]`` check of ``signoff/che_eco1.toml``, which also lists the exceptions: the 253 removed gates and the
+two new flops (the clock tree gains them as sinks). No start cell is resized or moved and no clock tap is added, so
+nothing else stands under ``except``. ``eco/cone.py`` writes that list (``eco/che_eco1_frozen.toml``, ``make
+eco1-frozen``) from the base's database and the two netlists, never from the ECO's result.
+

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow; the records beside this file give the tool's lines, the diagnosis and the fix.
-``signoff.csv`` is generated: ``signoff run signoff/che.toml --record`` wrote it in the sign-off of run r14 (SIGNOFF
+``signoff.csv`` is generated: ``signoff run signoff/che.toml --record`` wrote its ``che`` rows in the sign-off of run
+r14 (SIGNOFF PASS), and ``signoff run signoff/che_eco1.toml --record`` its ``che_eco1`` rows in run r15 (SIGNOFF
 PASS).
 Slack is ``func`` setup at the slow corner with 5% OCV and 0.26 ns uncertainty, ideal clocks before the tree.
 Hold, overflow and DRC are not measured before routing (``-``).
@@ -147,6 +148,17 @@ Hold, overflow and DRC are not measured before routing (``-``).
      - 0
      - 0 routing violations; sign-off DRC (0), LVS, antenna and routing passed
      - 71,676 logic cells (sign-off's count), 58.28% placed
+   * - r15
+     - release 1.1 as r14 (commit 3d18448, from an empty build folder); the tap rounding ECO on its final database
+       (scripts of 28293a0)
+     - release 1.1 again with r14's figures, sign-off PASS; the ECO to GDS, sign-off PASS on
+       ``signoff/che_eco1.toml``, every own check PASS on both
+     - +0.034 at sign-off on both; the ECO's own paths +0.09
+     - 0 on both
+     - +0.034 fast at sign-off on both
+     - 0
+     - 0 routing violations; sign-off DRC (0), LVS, antenna and routing passed on both
+     - 71,441 logic cells on the ECO (397 added, 253 removed), 60.17% with the tree and repairs
 
 The bench figures of the frozen RTL come from the whole sign-off of run r14 (the RTL of commit 255c48d, as in r08
 to r13): array hold 643 cycles, 112 users a slot, latency 1,155 cycles, C = 4, mutants 29 of 30 and 19 of 20,
