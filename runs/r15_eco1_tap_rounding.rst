@@ -262,8 +262,20 @@ both sets of views: the largest change is 1 ps.
 Release 1.2
 -----------
 
-The release run, ``signoff run signoff/che_eco1.toml -D base=build/che -D build=build/che_eco1 --release --out
-build/signoff/eco1-release -j 8``, on the same database and GDS, had not ended when this record was written.
+The release run followed on the same database and GDS, ``signoff run signoff/che_eco1.toml -D base=build/che -D
+build=build/che_eco1 --release --out build/signoff/eco1-release -j 8``:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 632 s
+   PASS  drc          3 of 3 items passed, 2173 s
+   PASS  lvs          11 of 11 items passed, 2379 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS che_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+``.ci/run`` from a clean clone of commit b241571 with an empty HOME passed in 1,184 s, the ECO's lock, design and
+bench checks and its AXI proof among its steps.
 
 
 

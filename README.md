@@ -16,8 +16,9 @@ constraints and the flow scripts stay release 1.1's, and the ECO is a set of pat
 
 The figures come from run r15 (`runs/r15_eco1_tap_rounding.rst`): release 1.1 rebuilt from an empty build folder
 at commit 3d18448 and signed off again, the ECO stage with the scripts of commit 28293a0 on its final database,
-and `signoff run signoff/che_eco1.toml --record` on the ECO's database and GDS. Commits after 28293a0 add the run record, the documents and the `che_eco1` rows of `runs/signoff.csv`, which the
-record run wrote.
+`signoff run signoff/che_eco1.toml --record` on the ECO's database and GDS, and then `signoff run
+signoff/che_eco1.toml --release` on the same database. Commits after 28293a0 add the run record, the documents and the `che_eco1` rows of `runs/signoff.csv`, which the
+record run wrote; they change no script.
 
 ![the ECO's cells: added red, new flops black, removed blue, on release 1.1's placement](runs/r15_eco1_cells.png)
 
@@ -30,8 +31,9 @@ Both configurations are **signed off** on run r15. `signoff run signoff/che_eco1
 database and GDS ended **SIGNOFF PASS** with 30 checks passed (rebuilt, levels, faults and record not applicable),
 the `[frozen]` check passing with its 255 listed exceptions and the goals bounding the ECO's changes. Release 1.1's
 sign-off, `signoff run signoff/che.toml --record` on the base rebuilt in the same run, ended **SIGNOFF PASS** with
-29 checks passed and r14's figures. The release run on the same database, `signoff run signoff/che_eco1.toml --release`, had not ended when this was
-written, and its result is not claimed here. `signoff/pending` is empty.
+29 checks passed and r14's figures. The release run of release 1.2 on the same database and GDS, `signoff run signoff/che_eco1.toml --release`, ended
+**SIGNOFF PASS** with 31 checks passed, the record's 23 figures agreeing with `runs/signoff.csv`. `signoff/pending`
+is empty.
 
 Every own check passed on both databases: on the base `check-scan`, `check-reset`, `check-axi`, `check-cells`,
 `check-floorplan`, `check-clock`, `rc-fit` and `stage-margins`; on the ECO `eco1-check-axi` (the AXI proof on the
