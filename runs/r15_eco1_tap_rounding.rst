@@ -55,6 +55,8 @@ Three trials came before the stage that was signed off:
    buffers, placed the new per-pass flop beside the register file and repaired on the base's extraction alone, on
    which the new nets have no parasitics. Routed and extracted it read -4.825 ns on the scaled taps, a 3.23 ns slew
    (limit 2.51 ns) and a ``clk`` spread of 0.677 ns, whose latest sink was the new flop clocked from a far tap.
+   That build and its log were on a machine that has since been replaced; the figures are those read from its log
+   at the time.
 2. In this run, with the flops at their siblings' places, the cone relaxed between its registers and a first round
    on placement estimates, the first round extracted read -0.984 ns on ``u_postproc.t_q[7]``. On that path
    ``u_postproc.shift_q[2]``, a start flop that the ECO may not resize, drove new pins through 0.113 pF of wire
@@ -106,7 +108,8 @@ database and its extraction followed:
    eco1: clk 10916 sinks, insertion 1.702 to 2.264 ns, spread 0.562 ns
 
 The router stopped on no pin without access (no DRT-1231), so the retry on named nets did not run. The worst path
-through the new cells, timed on the final extraction, is ``u_postproc.shift_q[2]`` to ``u_postproc.t_q[7]`` at
+through the new cells, timed on the final database with its slow and fast extraction (``report_checks -through`` the
+new cells, in an OpenROAD session outside make, with ``flow/open.tcl`` and ``flow/eco_parasitics.tcl``), is ``u_postproc.shift_q[2]`` to ``u_postproc.t_q[7]`` at
 +0.09 ns (slow corner); the block's worst path stays release 1.1's, in the combiner. The nearest hold on a new
 cell is +0.20 ns at the scan inputs of the two new flops (fast corner).
 
