@@ -234,7 +234,7 @@ flow-ci: check-floorplan check-shift
 
 # The checks of every landing: the model's tests, the bench with its mutants and coverage, the flow through global
 # placement and the early sign-off on its database, then the lock, design and bench checks and the AXI proof of
-# the ECO'd design on its patched sources.
+# the ECO'd design on its patched sources, and the test of the ECO stage's routing retry.
 ci: flow-ci check-axi
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 	signoff run signoff/che.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
@@ -242,6 +242,7 @@ ci: flow-ci check-axi
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/che_eco1.toml -D base=$(BUILD) -D build=$(ECO1) --only lock,design,bench --out build/signoff/ci-eco1 -j 8
 	$(MAKE) --no-print-directory eco1-check-axi
+	$(MAKE) --no-print-directory eco1-retry-test
 
 # SIGN-OFF
 # The level is built through every stage, then judged by the sign-off run and the project's own checks. The ECO's

@@ -8,8 +8,13 @@ ECO1_CLOCK_SPEF ?= $(ECO1)/eco1_after_slow.spef
 ECO1_LOGS := $(ECO1)/logs
 ECO1_AXI_FORMAL := $(ECO1)/formal/axi_multicycle
 
-.PHONY: eco1-wires eco1-picture eco1-port-figures eco1-check-axi eco1-check-reset eco1-check-scan eco1-check-cells eco1-check-clock eco1-views eco1-views-check \
+.PHONY: eco1-retry-test eco1-wires eco1-picture eco1-port-figures eco1-check-axi eco1-check-reset eco1-check-scan eco1-check-cells eco1-check-clock eco1-views eco1-views-check \
   eco1-own-checks
+
+# The ECO stage's retry after a routing stop on a pin without access (DRT-1231), run in tclsh on stubs of the
+# router and the block (eco/route_retry_test.tcl says what it does and does not show).
+eco1-retry-test:
+	tclsh eco/route_retry_test.tcl
 
 # The proof and its register list are release 1.1's; only che_regs.sv and its package come from ECO1_SRC.
 eco1-check-axi:
