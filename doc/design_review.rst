@@ -214,7 +214,11 @@ case worked through that plan, and the plan carries every fix. Bench runs named 
      - Run r15 (``runs/r15_eco1_tap_rounding.rst``): the goals of ``signoff/che_eco1.toml`` passed with 820 nets
        rerouted against the bound of 1,000; ``make eco1-wires`` counted 175 start nets with new wires, 8 of them
        clock nets, and ``check-clock`` read 0.562 ns of skew before and after, so no clock net was held. The router
-       met no pin without access in r15, so the retry on named nets (``eco/eco1_common.tcl``) has not run yet.
+       met no pin without access in r15 or r16, so the retry on named nets (``eco/eco1_common.tcl``) has not run
+       on a real router stop. ``make eco1-retry-test`` (in ``make ci``) runs the retry's procedure in tclsh on stubs
+       of the router and the block: a named pin's or net's wires are removed and the router runs once more, a
+       second stop fails the stage, another stop is passed on without a retry, and a message that names nothing of
+       the block fails; it failed on each of three mutants of the procedure.
    * - 22
      - ``CTRL`` loads from the registered write data one cycle after the slave's access engine takes the write,
        and that cycle need not end on an AXI edge. A proof that counts ``CTRL[1]`` among the AXI-edge registers

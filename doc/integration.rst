@@ -9,7 +9,8 @@ behaviour are specified in che interface (``doc/interface.rst``), and the floorp
 plan (``doc/plan.rst``, section Floorplan).
 
 Figures name the run that made them. Release 1.2 is release 1.1's block changed by the tap rounding ECO, signed off
-in run r15 (record ``runs/r15_eco1_tap_rounding.rst``); what it changes for the chip is in section Release 1.2: tap
+in run r15 (record ``runs/r15_eco1_tap_rounding.rst``) and again, with release 1.1, by one ``make signoff`` in run
+r16 (``runs/r16_make_signoff.rst``), which gave the same figures and the same layout byte for byte; what it changes for the chip is in section Release 1.2: tap
 rounding, and everything else below holds for both releases. Release 1.1 comes from run r14 (record
 ``runs/r14_rc_arrival_fit.rst``), which rebuilt the frozen RTL with new pre-route RC values and stage margins and
 nothing else changed; run r15 rebuilt it again with the same figures. The views, the
@@ -437,7 +438,8 @@ Open items
 
 Both releases are signed off. Run r15 gave SIGNOFF PASS for release 1.2 (``signoff/che_eco1.toml``, 30 checks
 passed) and again for release 1.1 (``signoff/che.toml``, 29 checks passed), and every own check passed on both
-databases (``runs/r15_eco1_tap_rounding.rst``). Release 1.2 keeps release 1.1's margins: setup +0.034 ns, hold
+databases (``runs/r15_eco1_tap_rounding.rst``). Run r16, one ``make signoff`` to its end, gave both verdicts and
+every own check again with the same figures (``runs/r16_make_signoff.rst``). Release 1.2 keeps release 1.1's margins: setup +0.034 ns, hold
 +0.034 ns and ``clk`` skew 0.562 ns in r15, and the rounded taps' own paths have +0.09 ns at the slow corner. The
 table gives release 1.1's thin margins as run r14 read them:
 

@@ -944,7 +944,7 @@ scales them), writes the patch list with ``eco/cone.py`` and runs two rounds, ea
    then setup to a margin of 0.3 ns. The wires of every net whose pins changed are removed and only those nets are
    routed again (global route in incremental mode, then detailed route). A pin without an access point (DRT-1231)
    makes the stage remove the wires of the nets that the message names and route once more; a second stop fails the
-   stage. Antennas get a diode beside each violated pin, at most three rounds. The result is extracted.
+   stage (``make eco1-retry-test`` runs this procedure on stubs of the router and the block). Antennas get a diode beside each violated pin, at most three rounds. The result is extracted.
 6. Round 2 reads round 1's database with that extraction, repairs slews, setup (margin 0.02 ns) and hold (0.03 ns)
    with the same holds, and routes again only the nets that it changed. Fill, the final database and DEF, their
    extraction and the GDS (``make eco1-gds``) follow.

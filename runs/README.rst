@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; the records beside this file give the tool's lines, the diagnosis and the fix.
 ``signoff.csv`` is generated: ``signoff run signoff/che.toml --record`` wrote its ``che`` rows in the sign-off of run
 r14 (SIGNOFF PASS), and ``signoff run signoff/che_eco1.toml --record`` its ``che_eco1`` rows in run r15 (SIGNOFF
-PASS).
+PASS). Run r16 recorded both again, and no row changed.
 Slack is ``func`` setup at the slow corner with 5% OCV and 0.26 ns uncertainty, ideal clocks before the tree.
 Hold, overflow and DRC are not measured before routing (``-``).
 
@@ -159,6 +159,17 @@ Hold, overflow and DRC are not measured before routing (``-``).
      - 0
      - 0 routing violations; sign-off DRC (0), LVS, antenna and routing passed on both
      - 71,441 logic cells on the ECO (397 added, 253 removed), 60.17% with the tree and repairs
+   * - r16
+     - commit 81b6320 in a clean clone; release 1.1's stages up to date by content from r15's build, the ECO stage
+       run again
+     - one ``make signoff`` to its end: sign-off PASS on ``signoff/che.toml`` and ``signoff/che_eco1.toml``, every
+       own check PASS on both; the ECO's layout equal to r15's byte for byte
+     - +0.034 at sign-off on both
+     - 0 on both
+     - +0.034 fast at sign-off on both
+     - 0
+     - 0 routing violations; sign-off DRC (0), LVS, antenna and routing passed on both
+     - as r15
 
 The bench figures of the frozen RTL come from the whole sign-off of run r14 (the RTL of commit 255c48d, as in r08
 to r13): array hold 643 cycles, 112 users a slot, latency 1,155 cycles, C = 4, mutants 29 of 30 and 19 of 20,

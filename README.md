@@ -14,61 +14,63 @@ constraints and the flow scripts stay release 1.1's, and the ECO is a set of pat
 (plan, section Functional ECO: tap rounding). Both configurations are signed off: `signoff/che.toml` for release
 1.1 and `signoff/che_eco1.toml` for release 1.2.
 
-The figures come from run r15 (`runs/r15_eco1_tap_rounding.rst`): release 1.1 rebuilt from an empty build folder
-at commit 3d18448 and signed off again, the ECO stage with the scripts of commit 28293a0 on its final database,
-`signoff run signoff/che_eco1.toml --record` on the ECO's database and GDS, and then `signoff run
-signoff/che_eco1.toml --release` on the same database. Commits after 28293a0 add the run record, the documents and the `che_eco1` rows of `runs/signoff.csv`, which the
-record run wrote; they change no script.
+The figures come from run r16 (`runs/r16_make_signoff.rst`): one `make signoff` at commit 81b6320, from its start
+to its end, which signed off release 1.1, ran its own checks, ran the ECO stage on its final database, signed off
+release 1.2 and ran the ECO's own checks; then `signoff run signoff/che_eco1.toml --release` on the same database.
+Release 1.1's stages were reused by content from run r15 (`runs/r15_eco1_tap_rounding.rst`), which built them from
+an empty build folder with the same inputs; the ECO stage ran again and wrote r15's layout byte for byte. Commits
+after 81b6320 add a test of the ECO stage's routing retry to `make ci`, the run record and the documents; they change
+no stage, sign-off configuration or own check.
 
 ![the ECO's cells: added red, new flops black, removed blue, on release 1.1's placement](runs/r15_eco1_cells.png)
 
-The ECO of run r15: the cells that it added (red) and removed (blue), with the cone's region enlarged on the right.
+The ECO of run r15, whose layout run r16 made again byte for byte: the cells that it added (red) and removed
+(blue), with the cone's region enlarged on the right.
 The routed layout of release 1.1 is in `runs/routed.png`, its placement by unit in `runs/placed.png`.
 
 ## Status
 
-Both configurations are **signed off** on run r15. `signoff run signoff/che_eco1.toml --record` on the ECO's
-database and GDS ended **SIGNOFF PASS** with 30 checks passed (rebuilt, levels, faults and record not applicable),
-the `[frozen]` check passing with its 255 listed exceptions and the goals bounding the ECO's changes. Release 1.1's
-sign-off, `signoff run signoff/che.toml --record` on the base rebuilt in the same run, ended **SIGNOFF PASS** with
-29 checks passed and r14's figures. The release run of release 1.2 on the same database and GDS, `signoff run signoff/che_eco1.toml --release`, ended
-**SIGNOFF PASS** with 31 checks passed, the record's 23 figures agreeing with `runs/signoff.csv`. `signoff/pending`
-is empty.
+Both configurations are **signed off** by one `make signoff`, run r16, which ended `signoff: every check passed`.
+In it, `signoff run signoff/che.toml --record` on release 1.1 ended **SIGNOFF PASS** with 29 checks passed, and
+`signoff run signoff/che_eco1.toml --record` on the ECO's database and GDS ended **SIGNOFF PASS** with 30 checks
+passed (rebuilt, levels, faults and record not applicable), the `[frozen]` check passing with its 255 listed
+exceptions and the goals bounding the ECO's changes. Both gave r15's figures to the last digit, and `runs/signoff.csv`
+was written again unchanged. The release run of release 1.2 on the same database and GDS, `signoff run
+signoff/che_eco1.toml --release`, ended **SIGNOFF PASS** with 31 checks passed, the record's 23 figures agreeing
+with `runs/signoff.csv`. `signoff/pending` is empty.
 
-Every own check passed on both databases: on the base `check-scan`, `check-reset`, `check-axi`, `check-cells`,
-`check-floorplan`, `check-clock`, `rc-fit` and `stage-margins`; on the ECO `eco1-check-axi` (the AXI proof on the
+Every own check passed on both databases in the same `make signoff`: on the base `check-scan`, `check-reset`,
+`check-axi`, `check-cells`, `check-floorplan`, `check-clock`, `rc-fit` and `stage-margins`; on the ECO `eco1-check-axi` (the AXI proof on the
 patched register file), `eco1-check-reset`, `eco1-check-scan` (the new chain lengths), `eco1-check-cells`,
 `eco1-check-clock` (with the new sinks) and `eco1-views-check` (the ECO's hand-off views read back at every corner).
 
-Not met as asked: the whole of this was meant to come from one `make signoff`. In run r15 that invocation built the
-base, signed it off and ran its own checks up to `rc-fit`, and was then ended by a process kill aimed at an ECO stage
-running beside it; `stage-margins`, the ECO stage, the ECO's sign-off and its own checks ran as separate commands
-with the recipe's arguments (`runs/r15_eco1_tap_rounding.rst`, The run). A single `make signoff` to its end has not
-run on this design since release 1.1.
+Not done: `make signoff` with the ECO's steps has not run from an empty build folder. Run r16 took release 1.1's
+stages up to date by content from r15's build, which had started empty with the same inputs; r15's own
+`make signoff` was cut after `rc-fit` and finished by separate commands.
 
 | target | limit | release 1.1 (`che`) | release 1.2 (`che_eco1`) | from |
 |---|---|---|---|---|
-| chips per cycle per delay (C) | 3 to 4 | 4 | 4 | signoff bench and goals, run r15 |
-| array hold of a user slot | at most 2,560/C + 20 = 660 cycles | 643 cycles (overhead 3) | 643 cycles (overhead 3) | signoff bench and goals, run r15 |
-| users served in a slot, sustained | at least 112 | 112 | 112 | signoff bench and goals, run r15 |
-| last chip to last tap beat, uncontended | at most 1,200 cycles | 1,155 cycles | 1,155 cycles | signoff bench and goals, run r15 |
+| chips per cycle per delay (C) | 3 to 4 | 4 | 4 | signoff bench and goals, run r16 |
+| array hold of a user slot | at most 2,560/C + 20 = 660 cycles | 643 cycles (overhead 3) | 643 cycles (overhead 3) | signoff bench and goals, run r16 |
+| users served in a slot, sustained | at least 112 | 112 | 112 | signoff bench and goals, run r16 |
+| last chip to last tap beat, uncontended | at most 1,200 cycles | 1,155 cycles | 1,155 cycles | signoff bench and goals, run r16 |
 | tap scaling | TAP_FLOOR = 0 rounds to nearest, 1 floors as release 1.1 | floor only | both; mean tap error on the workload +0.0218 LSB rounded, -0.4801 LSB floored (7,168 tap parts, TAP_SHIFT 3) | patched model (`make eco1-src`), plan, Wiener filter |
-| cells | about 31,000 planned, 62,000 locked (x1.5 at synthesis) | 71,676 logic cells without ABC buffers, 11,516 flops; 147,181 synthesized | 71,441 logic cells, 11,518 flops on the chains; 146,806 synthesized (patched RTL) | signoff size, run r15 |
-| die area | 5,263,000 to 5,263,600 um2 | 5,263,302 um2 (2,796.00 x 1,882.44 um) | the same outline | signoff goals and frozen, run r15 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff mutants, run r15 |
-| coverage | 90% of lines and branches | 99.64% and 99.64% | 99.64% and 99.64% | signoff coverage, run r15 |
-| setup with OCV, both modes, every corner | met | `func` slow +0.034341 ns (`u_combiner.dot_q[12]` to `u_combiner.decision_q[35]`) | +0.034310 ns on the same path; the new cone's worst is +0.09 ns (`u_postproc.t_q[7]`) | signoff slack, run r15 |
-| hold at every corner, both modes | met | +0.034011 ns at the fast corner | +0.034010 ns; new cells' nearest +0.20 ns | signoff slack, run r15 |
-| slew, capacitance, fanout | met | 0 pins over | 0 pins over | signoff electrical, run r15 |
-| insertion delay and skew of `clk`, slow corner | at most 3.0 ns and 0.6 ns | 2.264 ns and 0.562 ns (PASS) | 2.264 ns and 0.562 ns with the two new sinks (PASS) | `make check-clock` and `make eco1-check-clock`, run r15 |
-| DRC, LVS, antenna, routing | clean | clean | clean | signoff, run r15 |
-| gate-level simulation, equivalence | pass | gatesim 24, equiv 6 of 6 | gatesim 24, equiv 6 of 6 against the resynthesized patched RTL | signoff, run r15 |
-| power, static IR drop | sign-off's items; drop at most 3% | 74.76 mW; 0.198% | 74.78 mW; 0.198% | signoff power and ir, run r15 |
-| ECO bounds | goals of `signoff/che_eco1.toml` | - | 397 cells added (at most 437), 253 removed (253), 0 resized (0), 0 moved (0), 820 nets rerouted (1,000) | signoff frozen and goals, run r15 |
-| AXI multicycle paths | proof; no new endpoint | 24 registers proved; 186 and 40 endpoints | proved on the patched register file; 186 and 40 endpoints | `make check-axi`, `make eco1-check-axi`, signoff exceptions, run r15 |
-| scan shift through the eight chains | every chain shifts in its length | 11,516 flops, 612 to 1,558 a chain | 11,518 flops, 612 to 1,559 a chain | `make check-scan`, `make eco1-check-scan`, run r15 |
-| hand-off views read back | port timing of the model equals the block's | within 1 ps at slow, typ and fast | within 1 ps; every port figure within 1 ps of release 1.1's | `make views-check`, `make eco1-views-check`, run r15 |
-| pre-route RC, stage margins (base) | within 5%; no endpoint that met its margin fails | 500 of 500 (worst 4.96%); PASS | - (the ECO does not place or route the block again) | `make rc-fit`, `make stage-margins`, run r15 |
+| cells | about 31,000 planned, 62,000 locked (x1.5 at synthesis) | 71,676 logic cells without ABC buffers, 11,516 flops; 147,181 synthesized | 71,441 logic cells, 11,518 flops on the chains; 146,806 synthesized (patched RTL) | signoff size, run r16 |
+| die area | 5,263,000 to 5,263,600 um2 | 5,263,302 um2 (2,796.00 x 1,882.44 um) | the same outline | signoff goals and frozen, run r16 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff mutants, run r16 |
+| coverage | 90% of lines and branches | 99.64% and 99.64% | 99.64% and 99.64% | signoff coverage, run r16 |
+| setup with OCV, both modes, every corner | met | `func` slow +0.034341 ns (`u_combiner.dot_q[12]` to `u_combiner.decision_q[35]`) | +0.034310 ns on the same path; the new cone's worst is +0.09 ns (`u_postproc.t_q[7]`, read by `report_checks` on r15's layout) | signoff slack, run r16 |
+| hold at every corner, both modes | met | +0.034011 ns at the fast corner | +0.034010 ns; new cells' nearest +0.20 ns (read on r15's layout) | signoff slack, run r16 |
+| slew, capacitance, fanout | met | 0 pins over | 0 pins over | signoff electrical, run r16 |
+| insertion delay and skew of `clk`, slow corner | at most 3.0 ns and 0.6 ns | 2.264 ns and 0.562 ns (PASS) | 2.264 ns and 0.562 ns with the two new sinks (PASS) | `make check-clock` and `make eco1-check-clock`, run r16 |
+| DRC, LVS, antenna, routing | clean | clean | clean | signoff, run r16 |
+| gate-level simulation, equivalence | pass | gatesim 24, equiv 6 of 6 | gatesim 24, equiv 6 of 6 against the resynthesized patched RTL | signoff, run r16 |
+| power, static IR drop | sign-off's items; drop at most 3% | 74.76 mW; 0.198% | 74.78 mW; 0.198% | signoff power and ir, run r16 |
+| ECO bounds | goals of `signoff/che_eco1.toml` | - | 397 cells added (at most 437), 253 removed (253), 0 resized (0), 0 moved (0), 820 nets rerouted (1,000) | signoff frozen and goals, run r16 |
+| AXI multicycle paths | proof; no new endpoint | 24 registers proved; 186 and 40 endpoints | proved on the patched register file; 186 and 40 endpoints | `make check-axi`, `make eco1-check-axi`, signoff exceptions, run r16 |
+| scan shift through the eight chains | every chain shifts in its length | 11,516 flops, 612 to 1,558 a chain | 11,518 flops, 612 to 1,559 a chain | `make check-scan`, `make eco1-check-scan`, run r16 |
+| hand-off views read back | port timing of the model equals the block's | within 1 ps at slow, typ and fast | within 1 ps; every port figure within 1 ps of release 1.1's | `make views-check`, `make eco1-views-check`, run r16 |
+| pre-route RC, stage margins (base) | within 5%; no endpoint that met its margin fails | 500 of 500 (worst 4.96%); PASS | - (the ECO does not place or route the block again) | `make rc-fit`, `make stage-margins`, run r16 |
 
 Known weaknesses, found by reasoning, by the bench's authors or by the runs, and not covered by a check:
 
@@ -76,12 +78,11 @@ Known weaknesses, found by reasoning, by the bench's authors or by the runs, and
   against 0.6. The rounded taps' own paths have +0.09 ns at the slow corner, since the rounding adds an increment
   to the shifter's depth.
 - The ECO's answer to a pin without access (DRT-1231: remove the named nets' wires and route once more, else fail)
-  did not run in r15, because the router met no such pin; it is untested.
+  did not run in r15 or r16, because the router met no such pin. `make eco1-retry-test` runs its procedure on stubs
+  of the router and the block; no real router stop has tested it.
 - The router moved the wires of 39 start nets that the ECO had not unrouted, six of them clock leaf nets. The skew
   did not grow, so no net was held, and the ECO has no script to hold nets.
 - `u_postproc.filter_q[8]` stays in the ECO's database with no functional load, on its scan chain.
-- `eco/cone.py` changed after the ECO stage of r15 ran (its exception list leaves out antenna diodes); its patch is
-  the same, but `make` will run the ECO stage again once.
 - The ECO's buffers at the start nets' drivers (63) lie across the die, beside those drivers, which makes the
   change's footprint wider than the cone.
 - The bench's mid-pass `CTRL` writes fall at times drawn once, on 34 packets, and the tie and saturation phases run
@@ -118,7 +119,8 @@ run.
   `model.patch`, `tb.patch`), the patched design (`che_eco1.json`), the registers that it changes
   (`registers.txt`), the cone finder (`cone.py`), the ECO stage (`eco1_common.tcl`, `eco1.tcl`, `eco1_round2.tcl`),
   the generated `[frozen]` exceptions (`che_eco1_frozen.toml`, from `make eco1-frozen`), the own checks and views of
-  the ECO (`checks.mk`, `axi_multicycle.sby`) and its reports (`wire_diff.py`, `port_figures.py`,
+  the ECO (`checks.mk`, `axi_multicycle.sby`), the test of the stage's routing retry (`route_retry_test.tcl`) and
+  its reports (`wire_diff.py`, `port_figures.py`,
   `picture_boxes.py`, `picture.py`).
 - `formal/`: the proof of the AXI multicycle paths (`make check-axi`).
 - `signoff/`: the sign-off configurations (`che.toml` for release 1.1, `che_eco1.toml` for release 1.2), the
@@ -144,7 +146,7 @@ It runs the flow through global placement with the floorplan and shift-mode cons
 the AXI multicycle paths (`make check-axi`), the model's tests, `signoff run signoff/che.toml --only
 lock,design,bench,mutants,coverage` and `signoff run signoff/che.toml --early` on the placed database, then applies the ECO's patches (`make
 eco1-src`) and runs `signoff run signoff/che_eco1.toml --only lock,design,bench` and the AXI proof on the patched
-register file (`make eco1-check-axi`). The goals are judged by the whole sign-off only, since the die area goal
+register file (`make eco1-check-axi`), and the test of the ECO stage's routing retry (`make eco1-retry-test`). The goals are judged by the whole sign-off only, since the die area goal
 needs the layout.
 
 `make gds` builds the level to GDS and `make eco-gds` adds the ECO (`build/che/8_eco.gds`, the layout that
