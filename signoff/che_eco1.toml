@@ -22,7 +22,6 @@ start = "$base/8_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the tap rounding replaces the cone of the scaled tap registers and of CTRL's read bit 1, and adds the CTRL[1] flop and its per-pass copy"
 
-# The kit's main rules only, as at a release of a block of this size.
 # ECO BOUNDS
 # Derived in the plan (section Functional ECO: tap rounding, Bounds) from the patch's cone and the trial of the ECO
 # stage in run r15: 397 cells added (the cone's 307 gates, 2 flops and 1 tie cell, 63 buffers at the start nets that
@@ -48,6 +47,7 @@ max = 0
 figure = "nets_rerouted"
 max = 1000
 
+# The kit's main rules only, as at a release of a block of this size.
 [decks]
 extra_rules = false
 

@@ -19,8 +19,9 @@ to its end, which signed off release 1.1, ran its own checks, ran the ECO stage 
 release 1.2 and ran the ECO's own checks; then `signoff run signoff/che_eco1.toml --release` on the same database.
 Release 1.1's stages were reused by content from run r15 (`runs/r15_eco1_tap_rounding.rst`), which built them from
 an empty build folder with the same inputs; the ECO stage ran again and wrote r15's layout byte for byte. Commits
-after 81b6320 add a test of the ECO stage's routing retry to `make ci`, the run record and the documents; they change
-no stage, sign-off configuration or own check.
+after 81b6320 add a test of the ECO stage's routing retry to `make ci`, the run record and the documents, and move
+one comment of `signoff/che_eco1.toml` back above the table that it describes; they change no stage, sign-off
+setting or own check.
 
 ![the ECO's cells: added red, new flops black, removed blue, on release 1.1's placement](runs/r15_eco1_cells.png)
 
