@@ -379,15 +379,20 @@ ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco1-src eco1-synth
 
+# $(1) the folder of the patched sources, $(2) the patches in the order they apply, $(3) the target's name.
+define patched_sources
+	@rm -rf $(1).new && mkdir -p $(1).new
+	@cp -r rtl model tb tests $(1).new/
+	@for p in $(2); do patch -s -p1 -d $(1).new < $$p || { echo "$(3): $$p does not apply"; exit 1; }; done
+	@if [ -f eco/model.patch ]; then mv $(1).new/tests/cases $(1).new/tests/cases_1.1 && \
+	  $(PYTHON) $(1).new/model/gen_cases.py --out $(1).new/tests/cases \
+	  --release-cases $(1).new/tests/cases_1.1 > /dev/null; fi
+	@rm -rf $(1) && mv $(1).new $(1)
+	@echo "$(3): $(words $(2)) patches applied in $(1)"
+endef
+
 eco1-src:
-	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new
-	@cp -r rtl model tb tests $(ECO1_SRC).new/
-	@for p in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC).new < $$p || { echo "eco1-src: $$p does not apply"; exit 1; }; done
-	@if [ -f eco/model.patch ]; then mv $(ECO1_SRC).new/tests/cases $(ECO1_SRC).new/tests/cases_1.1 && \
-	  $(PYTHON) $(ECO1_SRC).new/model/gen_cases.py --out $(ECO1_SRC).new/tests/cases \
-	  --release-cases $(ECO1_SRC).new/tests/cases_1.1 > /dev/null; fi
-	@rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC)
-	@echo "eco1-src: $(words $(ECO1_PATCHES)) patches applied in $(ECO1_SRC)"
+	$(call patched_sources,$(ECO1_SRC),$(ECO1_PATCHES),eco1-src)
 
 eco1-synth: eco1-src
 	$(MAKE) --no-print-directory synth BUILD=$(ECO1) DESIGN_JSON=$(ECO1_JSON)
@@ -423,3 +428,5 @@ include eco/checks.mk
 # is made again from the base's final database and both netlists by this target.
 eco1-frozen: eco1-synth
 	$(ECO1_CONE) --frozen eco/che_eco1_frozen.toml
+
+include eco2/eco2.mk

@@ -1,16 +1,16 @@
-# TAP ROUNDING ECO, ROUND 1
-# The patch of eco/cone.py applied to the base's final database, placed, repaired for slews, loads and setup on
-# placement estimates, and routed; eco/eco1_round2.tcl then repairs it on its extraction.
+# FUNCTIONAL ECO, ROUND 1
+# The patch of eco/cone.py applied to the final database that the ECO starts from, placed, repaired for slews,
+# loads and setup on placement estimates, and routed; eco/eco1_round2.tcl then repairs it on its extraction.
 source eco/eco1_common.tcl
 
-read_extracted eco1_before
-report_corners eco1_before
+read_extracted ${::eco}_before
+report_corners ${::eco}_before
 step_done "extraction"
 
 remove_fillers
 set start [snapshot]
-record_start $out/eco1_start.tsv
-read_start $out/eco1_start.tsv
+record_start $out/${::eco}_start.tsv
+read_start $out/${::eco}_start.tsv
 global_route -start_incremental
 
 # NETLIST PATCH
@@ -19,7 +19,7 @@ global_route -start_incremental
 set new_flops {}
 set clock_of {}
 set removed 0
-set handle [open $out/eco1_patch.tsv r]
+set handle [open $out/${::eco}_patch.tsv r]
 foreach line [split [read $handle] "\n"] {
   if {$line eq ""} continue
   set fields [split $line "\t"]
@@ -30,7 +30,7 @@ foreach line [split [read $handle] "\n"] {
     inst - flop {
       lassign $fields kind name master
       set cell [[ord::get_db] findMaster $master]
-      if {$cell eq "NULL"} { error "eco1: no master $master" }
+      if {$cell eq "NULL"} { error "${::eco}: no master $master" }
       odb::dbInst_create $block $cell $name
       if {$kind eq "flop"} { lappend new_flops $name }
     }
@@ -52,7 +52,7 @@ foreach line [split [read $handle] "\n"] {
       odb::dbInst_destroy [find_inst [lindex $fields 1]]
       incr removed
     }
-    default { error "eco1: unknown patch line: $line" }
+    default { error "${::eco}: unknown patch line: $line" }
   }
 }
 close $handle
@@ -66,7 +66,7 @@ foreach net [$block getNets] {
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $start] + $removed}]
-puts "eco1: patch applied, $added cells added, $removed removed, $empty empty nets deleted"
+puts "${::eco}: patch applied, $added cells added, $removed removed, $empty empty nets deleted"
 
 # PLACES OF NEW CELLS
 # A new cell starts at the mean place of the placed cells it shares nets with; cells that only meet other new
@@ -121,7 +121,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
   if {!$waiting} break
 }
-if {$waiting} { error "eco1: $waiting new cells have no placed neighbour" }
+if {$waiting} { error "${::eco}: $waiting new cells have no placed neighbour" }
 
 # The first places follow the order in which cells met a placed neighbour. Each gate then moves, 40 times over, to
 # the mean place of all its neighbours, start cells and the new flops standing still, so that the cone settles
@@ -178,9 +178,9 @@ dict for {name iterms} $new_pins {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  if {$driver eq "NULL"} { error "eco1: the start net $name has no driving cell to isolate" }
-  set buffer [odb::dbInst_create $block $buffer_master "eco1_iso_$isolated"]
-  set output [odb::dbNet_create $block "eco1_iso_net_$isolated"]
+  if {$driver eq "NULL"} { error "${::eco}: the start net $name has no driving cell to isolate" }
+  set buffer [odb::dbInst_create $block $buffer_master "${::eco}_iso_$isolated"]
+  set output [odb::dbNet_create $block "${::eco}_iso_net_$isolated"]
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
@@ -203,7 +203,7 @@ dict for {name iterms} $new_pins {
   }
   incr isolated
 }
-puts "eco1: $isolated start nets isolated by a buffer at their driver, $start_moved start loads moved behind it"
+puts "${::eco}: $isolated start nets isolated by a buffer at their driver, $start_moved start loads moved behind it"
 
 # A net that the new pins take over the limit gets buffers of its own for them, eight loads each, placed at the
 # loads' mean place.
@@ -242,8 +242,8 @@ dict for {name net} $over {
   set moving [concat $new_loads [lmap entry [lrange $by_distance 0 end-$keep] { lindex $entry 1 }]]
   if {$keep == [llength $start_loads]} { set moving $new_loads }
   for {set first 0} {$first < [llength $moving]} {incr first 8} {
-    set buffer [odb::dbInst_create $block $buffer_master "eco1_split_$split"]
-    set output [odb::dbNet_create $block "eco1_split_net_$split"]
+    set buffer [odb::dbInst_create $block $buffer_master "${::eco}_split_$split"]
+    set output [odb::dbNet_create $block "${::eco}_split_net_$split"]
     $buffer setLocation $cx $cy
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
@@ -254,9 +254,9 @@ dict for {name net} $over {
     }
     incr split
   }
-  if {[input_sinks $net] > 8} { error "eco1: $name still drives [input_sinks $net] pins after its split" }
+  if {[input_sinks $net] > 8} { error "${::eco}: $name still drives [input_sinks $net] pins after its split" }
 }
-puts "eco1: [dict size $over] nets over the fanout limit split with $split buffers"
+puts "${::eco}: [dict size $over] nets over the fanout limit split with $split buffers"
 
 # CLOCK TAPS
 # A new flop joins the leaf net of its sibling register where that net has fewer than eight sinks (the fanout
@@ -269,7 +269,7 @@ foreach name $new_flops {
   foreach iterm [$sibling_net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  if {$driver eq "NULL"} { error "eco1: the clock net [$sibling_net getName] has no driving cell" }
+  if {$driver eq "NULL"} { error "${::eco}: the clock net [$sibling_net getName] has no driving cell" }
   set trunk [[find_iterm $driver A] getNet]
   set best NULL
   if {[input_sinks $sibling_net] < 8} {
@@ -286,9 +286,9 @@ foreach name $new_flops {
       set best_tap $tap
     }
   }
-  if {$best eq "NULL"} { error "eco1: no tap of [$trunk getName] has room for $name" }
+  if {$best eq "NULL"} { error "${::eco}: no tap of [$trunk getName] has room for $name" }
   [find_iterm $flop CLK] connect $best
-  puts "eco1: $name clocked by [$best getName] ([$best_tap getName], now [input_sinks $best] sinks)"
+  puts "${::eco}: $name clocked by [$best getName] ([$best_tap getName], now [input_sinks $best] sinks)"
 }
 
 # SCAN
@@ -317,7 +317,7 @@ foreach name $new_flops {
     foreach member $members {
       set inst [$block findInst [string map {[ \\[ ] \\]} $member]]
       if {$inst eq "NULL"} { set inst [$block findInst $member] }
-      if {$inst eq "NULL"} { error "eco1: chain $chain names $member, which the database does not hold" }
+      if {$inst eq "NULL"} { error "${::eco}: chain $chain names $member, which the database does not hold" }
       set d [distance $flop $inst]
       if {$best eq {} || $d < [lindex $best 0]} { set best [list $d $chain $member $inst] }
     }
@@ -341,9 +341,9 @@ foreach name $new_flops {
       if {$enable eq {} || $d < [lindex $enable 0]} { set enable [list $d $net] }
     }
   }
-  if {$enable eq {}} { error "eco1: no scan_en leaf has room for $name" }
+  if {$enable eq {}} { error "${::eco}: no scan_en leaf has room for $name" }
   [find_iterm $flop SCE] connect [lindex $enable 1]
-  puts "eco1: $name in chain $chain ahead of $member, scan enable from [[lindex $enable 1] getName]"
+  puts "${::eco}: $name in chain $chain ahead of $member, scan enable from [[lindex $enable 1] getName]"
 }
 
 set handle [open $out/scan_chains.tsv w]
@@ -354,7 +354,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
     puts $handle "$chain\t$position\t$member"
     incr position
   }
-  puts "eco1: chain $chain, $position flops"
+  puts "${::eco}: chain $chain, $position flops"
 }
 close $handle
 global_connect
@@ -370,7 +370,7 @@ step_done "patch and placement"
 # the fitted RC of the flow. Slews, loads and fanout are repaired, then setup to a margin of 0.3 ns, with every
 # start cell and net held, so that only new cells are sized and new nets buffered. The margin covers what the
 # first trial's cone lost from placement estimates to extraction; round 2 repairs on the extraction itself.
-report_stage eco1_patched
+report_stage ${::eco}_patched
 estimate_parasitics -placement
 hold_start
 repair_design_free
@@ -379,14 +379,14 @@ release_start
 lock_start_cells
 detailed_placement
 release_start_cells
-report_stage eco1_placed
+report_stage ${::eco}_placed
 step_done "round 1 repair"
 
 route_changed $start 1
 set violations [detailed_route_num_drvs]
-puts "eco1: round 1, $violations violations after detailed routing"
+puts "${::eco}: round 1, $violations violations after detailed routing"
 if {$violations} { error "$violations routing violations remain after round 1" }
-write_db $out/eco1_round1.odb
+write_db $out/${::eco}_round1.odb
 step_done "round 1 write"
-write_extracted eco1_round1
+write_extracted ${::eco}_round1
 step_done "round 1 extraction"

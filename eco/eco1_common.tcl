@@ -1,4 +1,4 @@
-# Procedures and settings that both rounds of the tap rounding ECO use (eco/eco1.tcl, eco/eco1_round2.tcl).
+# Procedures and settings that both rounds of a functional ECO use (eco/eco1.tcl, eco/eco1_round2.tcl).
 source flow/open.tcl
 source flow/reports.tcl
 source flow/dont_touch.tcl
@@ -9,8 +9,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 set_thread_count 8
 set started [clock seconds]
+
+# Names of the ECO's cells, nets, files and messages; each functional ECO has its own, so that a later ECO on this
+# one's database adds no name that is already there.
+set eco [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco1"}]
 proc step_done {step} {
-  puts "eco1: $step done at [expr {[clock seconds] - $::started}] s"
+  puts "${::eco}: $step done at [expr {[clock seconds] - $::started}] s"
 }
 
 # PARASITICS AS SIGN-OFF READS THEM
@@ -91,19 +95,19 @@ proc read_start {path} {
 # OBJECTS BY NAME
 proc find_inst {name} {
   set inst [$::block findInst $name]
-  if {$inst eq "NULL"} { error "eco1: the patch names instance $name, which the database does not hold" }
+  if {$inst eq "NULL"} { error "${::eco}: the patch names instance $name, which the database does not hold" }
   return $inst
 }
 
 proc find_net {name} {
   set net [$::block findNet $name]
-  if {$net eq "NULL"} { error "eco1: the patch names net $name, which the database does not hold" }
+  if {$net eq "NULL"} { error "${::eco}: the patch names net $name, which the database does not hold" }
   return $net
 }
 
 proc find_iterm {inst pin} {
   set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { error "eco1: [$inst getName] has no pin $pin" }
+  if {$iterm eq "NULL"} { error "${::eco}: [$inst getName] has no pin $pin" }
   return $iterm
 }
 
@@ -179,8 +183,8 @@ set_dont_use [get_lib_cells */sg13g2_buf_2]
 # mended by diodes beside the violated pins, and each round routes the changed nets again (at most three rounds).
 proc eco1_detailed_route {} {
   global out block
-  if {![catch {detailed_route -output_drc $out/eco1_drc.rpt -verbose 1} message]} return
-  puts "eco1: detailed routing stopped: $message"
+  if {![catch {detailed_route -output_drc $out/${::eco}_drc.rpt -verbose 1} message]} return
+  puts "${::eco}: detailed routing stopped: $message"
   if {![string match *1231* $message]} { error $message }
   set nets {}
   foreach word [regexp -all -inline {[^\s,:;']+} $message] {
@@ -196,15 +200,15 @@ proc eco1_detailed_route {} {
       }
     }
   }
-  if {![llength $nets]} { error "eco1: the router's message names no net or pin of the database" }
+  if {![llength $nets]} { error "${::eco}: the router's message names no net or pin of the database" }
   global_route -start_incremental
   foreach net [lsort -unique $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco1: wires of [$net getName] removed for the retry"
+    puts "${::eco}: wires of [$net getName] removed for the retry"
   }
   global_route -end_incremental
-  detailed_route -output_drc $out/eco1_drc.rpt -verbose 1
+  detailed_route -output_drc $out/${::eco}_drc.rpt -verbose 1
 }
 
 proc antenna_pins {report} {
@@ -232,8 +236,8 @@ proc route_changed {before round} {
       incr destroyed
     }
   }
-  puts "eco1: round $round, [llength $changed] nets changed, $destroyed routed wires removed"
-  global_route -end_incremental -congestion_report_file $out/eco1_congestion_$round.rpt
+  puts "${::eco}: round $round, [llength $changed] nets changed, $destroyed routed wires removed"
+  global_route -end_incremental -congestion_report_file $out/${::eco}_congestion_$round.rpt
   step_done "round $round global route"
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   eco1_detailed_route
@@ -241,9 +245,9 @@ proc route_changed {before round} {
 
   set diode_master [[ord::get_db] findMaster [lindex $cells(antenna) 0]]
   set rounds 0
-  while {[check_antennas -report_file $out/eco1_antenna_${round}_$rounds.rpt] && $rounds < 3} {
-    set pins [antenna_pins $out/eco1_antenna_${round}_$rounds.rpt]
-    if {![dict size $pins]} { error "eco1: check_antennas reports violations but names no violated pin" }
+  while {[check_antennas -report_file $out/${::eco}_antenna_${round}_$rounds.rpt] && $rounds < 3} {
+    set pins [antenna_pins $out/${::eco}_antenna_${round}_$rounds.rpt]
+    if {![dict size $pins]} { error "${::eco}: check_antennas reports violations but names no violated pin" }
     global_route -start_incremental
     set snapshot [snapshot]
     set diodes 0
@@ -252,7 +256,7 @@ proc route_changed {before round} {
       set inst [find_inst [string range $name 0 [expr {$slash - 1}]]]
       set iterm [find_iterm $inst [string range $name [expr {$slash + 1}] end]]
       lassign [$iterm getAvgXY] - x y
-      set diode [odb::dbInst_create $block $diode_master "eco1_diode_${round}_${rounds}_$diodes"]
+      set diode [odb::dbInst_create $block $diode_master "${::eco}_diode_${round}_${rounds}_$diodes"]
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
       connect_diode $diode [$iterm getNet]
@@ -269,7 +273,7 @@ proc route_changed {before round} {
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    puts "eco1: round $round, antenna round $rounds, $diodes diodes"
+    puts "${::eco}: round $round, antenna round $rounds, $diodes diodes"
     eco1_detailed_route
     incr rounds
   }

@@ -1,13 +1,13 @@
-# TAP ROUNDING ECO, ROUND 2
+# FUNCTIONAL ECO, ROUND 2
 # Round 1's database, extracted as sign-off extracts, repaired for slews, setup (margin 0.02 ns) and hold (0.03 ns)
 # in a session of its own, so that the repair times every unchanged net on its extracted wires. The base's cells and
 # nets stay held as in round 1, and only the nets that this repair changes are routed again. Fill, the final
 # database and its extraction follow.
 source eco/eco1_common.tcl
 
-read_extracted eco1_round1
-report_stage eco1_round1
-read_start $out/eco1_start.tsv
+read_extracted ${::eco}_round1
+report_stage ${::eco}_round1
+read_start $out/${::eco}_start.tsv
 step_done "extraction"
 
 set before [snapshot]
@@ -24,22 +24,22 @@ set violations 0
 if {[llength [changed_nets $before]]} {
   route_changed $before 2
   set violations [detailed_route_num_drvs]
-  puts "eco1: round 2, $violations violations after detailed routing"
+  puts "${::eco}: round 2, $violations violations after detailed routing"
 } else {
   global_route -end_incremental
-  puts "eco1: round 2 changed no net"
+  puts "${::eco}: round 2 changed no net"
 }
-check_antennas -report_file $out/eco1_antenna.rpt
+check_antennas -report_file $out/${::eco}_antenna.rpt
 
 # FILL AND RESULT
 place_fill
-write_db $out/eco1_final.odb
-write_def $out/eco1_final.def
+write_db $out/${::eco}_final.odb
+write_def $out/${::eco}_final.def
 step_done "write"
 
-write_extracted eco1_after
-read_extracted eco1_after
-report_stage eco1
+write_extracted ${::eco}_after
+read_extracted ${::eco}_after
+report_stage ${::eco}
 step_done "extraction"
 
 if {$violations} { error "$violations routing violations remain" }

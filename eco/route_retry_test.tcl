@@ -29,6 +29,7 @@ if {$body eq "" || ![info complete $body]} {
   puts "route_retry_test: FAIL, no complete eco1_detailed_route in $source"
   exit 1
 }
+set eco eco1
 eval $body
 
 # STUBS
