@@ -124,8 +124,9 @@ The beat with ``sample_frame`` high always starts a word, and that word is marke
 ``rst_sample_n`` the packer discards beats until the first marked beat. Once aligned, a marked beat that arrives
 while the packer holds one to three beats is a strobe off its phase: the partial word is dropped,
 ``STROBE_ERROR_COUNT`` counts one, and the packer starts a new word with the marked beat. A frame is 38,400 chips,
-9,600 words. A marked word arriving at a frame position other than 0 restarts the frame position at 0 (a resync,
-see Resets). A frame whose strobe is missing continues with the free-running frame position.
+9,600 words. A marked word arriving at a frame position other than 0 restarts the frame position at 0 (a resync)
+and drops the slots waiting for the array, counted in ``INCOMPLETE_COUNT``, while a slot already dispatched
+finishes and is not counted. A frame whose strobe is missing continues with the free-running frame position.
 
 When the crossing FIFO is full, the word is dropped and ``OVERFLOW_COUNT`` counts one. At the nominal rate this
 cannot happen (see the plan, section Throughput).
@@ -219,7 +220,8 @@ Reset values are those after ``rst_n``. Registers are in the ``clk`` domain and 
      - RW
      - 0
      - ``[0]`` RUN. While RUN is 0 completed user slots are ignored (not dispatched and not counted), and every
-       valid flag of word A is held clear, so each user's next slot after RUN is set again is rebuilt.
+       valid flag of word A is held clear, so each user's next slot after RUN is set again is rebuilt. Slots
+       already waiting when RUN is cleared are still dispatched.
 
        ``[1]`` TAP_FLOOR. At 0 the taps are rounded to nearest, at 1 they are floored as in release 1.1 (plan,
        section Wiener filter). A write sets both bits and a read returns both, so software that writes only RUN
@@ -277,7 +279,7 @@ Reset values are those after ``rst_n``. Registers are in the ``clk`` domain and 
      - ``SLOT_COUNT``
      - RO, write clears
      - 0
-     - ``[31:0]`` packets written to the tap output FIFO; wraps
+     - ``[31:0]`` packets whose header beat has entered the tap output FIFO; wraps
    * - 0x0040 + 4s
      - ``PILOT[s]``, s = 0 to 14
      - RW
@@ -309,7 +311,8 @@ Reset values are those after ``rst_n``. Registers are in the ``clk`` domain and 
      - (SRAM)
      - word B of user u, bits ``[63:32]``
 
-A write of any value to a counter clears it; a count in the same cycle as the clear is lost.
+Bits outside the listed fields of the registers below 0x1000 read as zero and writes to them are ignored. A write
+of any value to a counter clears it; a count in the same cycle as the clear is lost.
 
 ``PILOT``, ``WEIGHT``, ``NOISE_SCALE``, ``TAP_SHIFT`` and ``CTRL[1]`` (TAP_FLOOR) can be written while user slots
 are in flight. Each is read once in a pass: ``PILOT`` by the combiner as the pass starts, ``WEIGHT``, ``TAP_SHIFT``
@@ -318,7 +321,8 @@ formed. A packet therefore uses either the old or the new value of each register
 TAP_FLOOR are copied together, so all taps of a packet and its noise floor use one scaling. Writes to several of
 these registers, or to both words of a Doppler set, can still fall on either side of the moment a register is read,
 and a packet may then combine old and new values. Software changes them with RUN at 0 or between frames where exact
-results matter.
+results matter. With RUN at 0 this holds only once the slots waiting when RUN was cleared have been served, since
+their passes read the registers at that later time.
 
 User context
 ~~~~~~~~~~~~
@@ -385,8 +389,8 @@ Rules where requests meet
   of the user rebuilds its state from the new word B and starts its history count at 0.
 - ``CTX_B_LO`` written. The scheduler's user table takes the new enable and timing offset when the write is
   performed. Clearing enable also drops the slots of that user that wait for the array, counted in ``DROP_COUNT``,
-  while a slot already dispatched finishes. A timing offset of 76,800 or more completes with SLVERR and writes
-  nothing.
+  while a slot already dispatched finishes and is not counted. A timing offset of 76,800 or more completes with
+  SLVERR and changes nothing, the valid flag included.
 - Sample SRAMs. The array reads one sample word a cycle and has priority on the sample SRAM it reads. A sample word
   to be written into that SRAM waits in the sample buffer's holding register and the words behind it in the
   crossing FIFO; a word for another sample SRAM is written at once.
@@ -419,7 +423,8 @@ Each reset alone has this effect, and no port accepts a transfer while the logic
      - Clears the sample port registers and the packer, and the crossing FIFO on both sides. The core keeps its
        registers and contexts; it loses its frame position, drops the slots waiting for the array (counted as
        incomplete), and drops sample words until the next marked word. User slots whose samples started before the
-       next marked word are dropped at completion and counted as incomplete. A slot already in the array finishes.
+       next marked word are dropped at completion and counted as incomplete. A slot already dispatched finishes
+       and is not counted.
    * - ``s_axi_aresetn``
      - Clears only the slave's channel state (valid, ready, accepted transfers). Registers, contexts and traffic go
        on. An access in flight in the core completes there; its response is not sent.
@@ -475,8 +480,11 @@ one metastable cycle allowed on each synchronizer:
 
 After a reset of either side, the ``clk`` side presents no word until it has seen the ``clk_sample`` side in reset and
 released again, so no entry written before the reset is read. The ``clk_sample`` side accepts words again at most
-six ``clk_sample`` cycles after the reset input rises (a word completed before then is dropped), and the ``clk`` side
-presents them at most four ``clk`` cycles after that. The sample buffer then waits for the next marked word.
+six ``clk_sample`` cycles after the reset input rises (a word completed before then is dropped, and a strobe error
+before then is not counted), and the ``clk`` side presents them at most four ``clk`` cycles after that. After
+``rst_sample_n`` the first marked beat that the packer can take is one sampled on the 4th ``clk_sample`` edge after
+the rise, or on the 5th when the packer's reset synchronizer goes metastable. The sample buffer then waits for the
+next marked word.
 
 In ``test_mode`` every reset synchronizer passes its reset input straight through and the core reset follows
 ``rst_n``, so scan controls every reset from the pins.

@@ -206,8 +206,9 @@ Drops. Every slot that is discarded is counted, sets its ``IRQ_STATUS`` bit and 
 
 Valid flag. Each user has one valid flag, a flop. It is cleared by ``rst_n``, by any write to either half of the
 user's word B and by any dropped slot of the user. All flags are held clear while ``RUN`` is 0, because the
-completions ignored then are not counted as drops, and a pause of whole frames would otherwise leave a tag matching. A save sets it only if none of these happened since the restore
-of that pass, and otherwise clears it.
+completions ignored then are not counted as drops, and a pause of whole frames would otherwise leave a tag matching.
+A save sets it only if no word B write and no dropped slot of the user came since the restore of that pass, and
+otherwise clears it.
 
 Restore. The context unit reads word B and word A of the dispatched user. If the valid flag is set and the tag equals
 s, the state is word A's and the history count h is word A's. Otherwise the state is rebuilt: X from n and Y all
@@ -354,7 +355,8 @@ at nine beats.
 Latency
 -------
 
-From the beat that carries the last chip of an uncontended user slot to the last beat of its packet:
+From the beat that carries the last chip of an uncontended user slot to the last beat of its packet, at the nominal
+beat rate:
 
 .. list-table::
    :header-rows: 1
