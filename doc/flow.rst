@@ -337,7 +337,8 @@ clock gate wrapper places it. The tools still treat it as dont_use, and the list
      - A hold buffer adds delay, not drive. The delay cells and small buffers do that in less area.
    * - sg13g2_decap_4, sg13g2_decap_8
      - fill
-     - Decap placed as filler after detailed routing breaks Metal1 spacing (M1.b in the kit's deck).
+     - Decap placed as filler after detailed routing breaks Metal1 spacing (M1.b in the kit's deck), and no stage
+       places decap before routing, so the block has no decap cells.
 
 Only removes or tightens
 ------------------------

@@ -244,6 +244,10 @@ changed and the IR analysis run again.
 
 The block's drops are measured from the feed points down, so the chip's own drop to the crossings adds to them.
 
+The block has no decoupling cells. Its fill is ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, because decap cells
+placed as filler after detailed routing break the kit's Metal1 spacing rule and no stage places decap before
+routing. Decoupling for the block's supply must come from the chip, outside the block's outline.
+
 Routing layers and keep-outs
 ----------------------------
 
