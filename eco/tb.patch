@@ -493,7 +493,7 @@
      wait_required();
      check_counters_and_status(0, 0, 1, expected_incomplete());
    endtask
-@@ -2372,6 +2591,8 @@
+@@ -2381,6 +2600,8 @@
      // The idle rest of the antenna frame comes 32 times faster to save run time. RUN is 0 meanwhile, so no
      // pass competes for the sample SRAMs and the crossing FIFO keeps up.
      write_expect(A_CTRL, 32'h0, OKAY);
@@ -502,7 +502,7 @@
      wait_beat(int'(param[P_GAP_START]));
      @(posedge clk_sample);
      sample_half_ns = 32.55 / 8.0;
-@@ -2380,10 +2601,13 @@
+@@ -2389,10 +2610,13 @@
      @(posedge clk_sample);
      beat_divider = 8;
      sample_half_ns = 32.55 / 2.0;

@@ -97,7 +97,7 @@ reason = "estimates arrive one a cycle ahead of the filter steps, so the filter 
 
 [[coverage.exclude]]
 module = "che_regs"
-text = ["else if (drop_sum[16]) drop_count_q <= '1;", "else if (incomplete_sum[16]) incomplete_count_q <= '1;", "if (clear_drop) drop_count_q <= '0;"]
+text = ["else if (drop_sum[16]) drop_count_q <= '1;", "else if (incomplete_sum[16]) incomplete_count_q <= '1;"]
 reason = "the counters saturate only at 65,535 counted slots, which takes hundreds of slot times of drops or hundreds of lost frame positions, far beyond any bench run"
 
 # CLOCK CROSSINGS

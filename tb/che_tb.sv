@@ -2187,6 +2187,7 @@ module che_tb;
     int counted;
     int late_first;
     logic [31:0] drops;
+    logic [31:0] cleared;
     completions = int'(param[P_COMPLETIONS]);
     disabled = int'(param[P_TEST + 1]);
     marker_count = 1;
@@ -2233,6 +2234,14 @@ module che_tb;
     check_counters_and_status(-1, 0, 0, expected_incomplete());
     read_expect(A_IRQ_STATUS, 32'h1, 32'h1, OKAY);
     if (irq !== 1'b1) fail("irq low after slots were dropped");
+
+    // A write of any value clears the count. Every completion is sent or counted by now, so no drop can meet
+    // the write and the count must read back as 0.
+    write_expect(A_DROP_COUNT, 32'hFFFF_FFFF, OKAY);
+    read_value(A_DROP_COUNT, cleared);
+    if (cleared !== 32'd0)
+      fail($sformatf("DROP_COUNT reads %0d after a write, expected 0: the write did not clear the %0d drops",
+                     cleared, drops[15:0]));
   endtask
 
   // Polls STATUS while the tap output is blocked. Once the passes that had room are done, no pass may hold
