@@ -234,7 +234,8 @@ flow-ci: check-floorplan check-shift
 
 # The checks of every landing: the model's tests, the bench with its mutants and coverage, the flow through global
 # placement and the early sign-off on its database, then the lock, design and bench checks and the AXI proof of
-# the ECO'd design on its patched sources, and the test of the ECO stage's routing retry.
+# release 1.2 on its patched sources, the test of the ECO stage's routing retry, and the lock, design and bench
+# checks of release 1.3.
 ci: flow-ci check-axi
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 	signoff run signoff/che.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
@@ -243,14 +244,18 @@ ci: flow-ci check-axi
 	signoff run signoff/che_eco1.toml -D base=$(BUILD) -D build=$(ECO1) --only lock,design,bench --out build/signoff/ci-eco1 -j 8
 	$(MAKE) --no-print-directory eco1-check-axi
 	$(MAKE) --no-print-directory eco1-retry-test
+	$(MAKE) --no-print-directory eco2-src
+	signoff run signoff/che_eco2.toml -D flow_build=$(BUILD) -D base=$(ECO1) -D build=$(ECO2) --only lock,design,bench \
+	  --out build/signoff/ci-eco2 -j 8
 
 # SIGN-OFF
-# The level is built through every stage, then judged by the sign-off run and the project's own checks. The ECO's
-# stages run under a lock (flock $(ECO1).lock), so that an ECO started by hand while the base is judged is waited
-# for and then found up to date. A failed
-# check does not stop the others, so that one run reports every result, and the target fails at the end if any
-# did. Only SIGNOFF PASS counts as passed, since an open verdict also exits with 0. The clock tree is measured on
-# the final database with its extracted parasitics at the slow corner's capacitance.
+# The level is built through every stage, then judged by the sign-off run and the project's own checks, and each
+# functional ECO in turn: release 1.2 on release 1.1's database, release 1.3 on release 1.2's. The ECOs' stages run
+# under a lock (flock $(ECO1).lock, $(ECO2).lock), so that an ECO started by hand while the base is judged is waited
+# for and then found up to date. A failed check does not stop the others, so that one run reports every result,
+# and the target fails at the end if any did. Only SIGNOFF PASS counts as passed, since an open verdict also exits
+# with 0. The clock tree is measured on the final database with its extracted parasitics at the slow corner's
+# capacitance.
 STAGES := setup synth floorplan scan pdn global_place place stitch cts global_route route gds eco eco2 eco-gds
 OWN_CHECKS := check-scan check-reset check-axi check-cells check-floorplan check-clock rc-fit stage-margins
 
@@ -285,6 +290,16 @@ signoff:
 	    | tee build/signoff/eco1.log || true; \
 	  tail -1 build/signoff/eco1.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-eco1"; \
 	  $(MAKE) --no-print-directory eco1-own-checks || failed="$$failed eco1-own-checks"; \
+	  echo "signoff: release 1.2 judged, the scheduler ECO follows"; \
+	  if ! flock $(ECO2).lock $(MAKE) --no-print-directory eco2-gds; then \
+	    failed="$$failed eco2-build"; \
+	  else \
+	    $(MAKE) --no-print-directory eco2-wires || failed="$$failed eco2-wires"; \
+	    signoff run signoff/che_eco2.toml -D flow_build=$(BUILD) -D base=$(ECO1) -D build=$(ECO2) --out build/signoff/eco2 \
+	      --record -j 8 | tee build/signoff/eco2.log || true; \
+	    tail -1 build/signoff/eco2.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-eco2"; \
+	    $(MAKE) --no-print-directory eco2-own-checks || failed="$$failed eco2-own-checks"; \
+	  fi; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
