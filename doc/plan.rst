@@ -204,6 +204,11 @@ Drops. Every slot that is discarded is counted, sets its ``IRQ_STATUS`` bit and 
 - ``INCOMPLETE_COUNT`` counts a completion with fewer than 643 words written since the frame position was set, and
   the slots waiting when the frame position is lost.
 
+A slot is either dropped and counted, with no packet, or dispatched, with its packet and no count. A pick takes its
+slot out of the waiting set only in the cycle after it, so from release 1.3 the picker makes no pick in a cycle that
+drops waiting slots outside a completion (a loss of the frame position, or a table write that clears an enable).
+Such an event before the pick drops the slot; one after it lets the slot finish.
+
 Valid flag. Each user has one valid flag, a flop. It is cleared by ``rst_n``, by any write to either half of the
 user's word B and by any dropped slot of the user. All flags are held clear while ``RUN`` is 0, because the
 completions ignored then are not counted as drops, and a pause of whole frames would otherwise leave a tag matching.
@@ -1056,3 +1061,85 @@ two new flops (the clock tree gains them as sinks). No start cell is resized or 
 nothing else stands under ``except``. ``eco/cone.py`` writes that list (``eco/che_eco1_frozen.toml``, ``make
 eco1-frozen``) from the base's database and the two netlists, never from the ECO's result.
 
+
+Functional ECO: scheduler pick
+------------------------------
+
+Release 1.3 makes the rule of section Scheduling (Drops) hold: a slot is either dropped and counted or dispatched.
+In releases 1.1 and 1.2 a pick is formed from the waiting set, but its take clears the slot from that set only in
+the next cycle. A table write that clears the user's enable, or a loss of the frame position, in the cycle of the
+pick therefore still found the slot waiting, dropped and counted it, and the pick went on to dispatch it. The repair
+adds two terms to the pick: no pick fires while ``position_lost`` is high or while ``disable_group_q`` marks a
+write that clears an enable. The candidate is picked a cycle later if it still waits, so an unrelated disable
+delays a pick by one cycle.
+
+The change is a second functional ECO, made the same way as the first on release 1.2's final database, so
+``rtl/``, ``eco/`` and the flow scripts stay as they are. Its patches in ``eco2/`` (``rtl.patch`` for the
+scheduler, ``tb.patch`` for the bench's sweep of both events around a pick) apply after those of ``eco/``
+(``make eco2-src``), the patched design ``eco2/che_eco2.json`` is synthesized by the base's script (``make
+eco2-synth``), and its sign-off configuration is ``signoff/che_eco2.toml``. The stage (``make eco2-gds``) runs the
+scripts of the first ECO under the name ``eco2``, which prefixes its cells, nets and files.
+
+The cone
+~~~~~~~~
+
+``u_scheduler.pick_valid_q`` and ``u_scheduler.pick_group_q[0]`` to ``[7]`` (``eco2/registers.txt``) take the new
+pick. A pick needs nine inputs at once, so random values seldom raise it, and ``eco/cone.py``'s 4,096 patterns told
+only ``pick_valid_q`` and ``pick_group_q[7]`` apart. The cone therefore takes every listed register's data pin as
+changed and stops on any register that it finds changed but that is not listed. Sign-off's equivalence check
+against the resynthesized patched RTL judges the result. Synthesis of the patched RTL kept
+``u_postproc.filter_q[8]``, which synthesis of release 1.2 had dropped. Release 1.2's database still holds that
+register, so the cone does not take it as new, and no gate that the ECO copies reads it.
+
+The fan-in cones of the nine registers in the patched netlist hold 651 gates, 484 of them ABC's buffers, which are
+not copied. The 167 gates left, which select ``pending_q[candidate_q]`` among the 128 users and form the pick's
+other terms, are copied into release 1.2's final database with the prefix ``eco2``, and the 127 gates of the old
+cone are removed. No flop is
+added, so the clock tree and the scan chains of release 1.2 stay as they are.
+
+The stage
+~~~~~~~~~
+
+``make eco2-gds`` runs the stage of the first ECO (section Functional ECO: tap rounding, The stage) with
+``ECO_NAME=eco2`` on ``build/che_eco1/eco1_final.odb``. Each of the 155 start nets that the cone reads (128 of
+them the waiting bits ``pending_q``) passes its new pin to a buffer at its driver, and 5 new nets over the fanout
+limit get 18 buffers.
+
+Bounds
+~~~~~~
+
+The goals of ``signoff/che_eco2.toml`` bound what the ECO may change. They come from the cone and from a trial of
+the stage in run r17, which applied the scheduler patch alone to release 1.1's final database (the scheduler is
+the same in releases 1.1 and 1.2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - figure
+     - from the cone and the stage
+     - trial (run r17)
+     - bound and why
+   * - ``cells_added``
+     - 167 gates, 155 buffers at the start nets, 18 fanout buffers: 340
+     - 349 (178 gates, 155 and 16 buffers; repair added none)
+     - at most 384: the trial's 349 and 35 (10%) for repair buffers
+   * - ``cells_removed``
+     - the old cone's 127 gates
+     - 127
+     - at most 127, the cone's own count
+   * - ``cells_resized``
+     - 0: every start cell is dont_touch during repair
+     - 0
+     - at most 0
+   * - ``cells_moved``
+     - 0: every start cell is locked during legalization
+     - 0
+     - at most 0
+   * - ``nets_rerouted``
+     - the new and removed nets and the start nets whose pins changed
+     - 954 (``eco/wire_diff.py``: 349 new, 127 removed, 478 start nets with new wires, 10 of them clock nets)
+     - at most 1,150: the trial's 954 and about 20% for a router that moves more neighbours
+
+``eco/cone.py`` writes the exceptions of the ``[frozen]`` check (``eco2/che_eco2_frozen.toml``, ``make
+eco2-frozen``) from release 1.2's database and the two netlists: the 127 removed gates.
