@@ -437,6 +437,30 @@ for release 1.1 (each corner in a session of its own) and reads them back. On ru
 the timing models and parasitics at slow, typ and fast (100,251 nets), the SDC of each mode, both netlists and the GDS,
 and the read-back passed at all three corners, 18 figures within 20 ps of the block's own timing, every one of them within 1 ps.
 
+Release 1.3: scheduler pick
+---------------------------
+
+Release 1.3 is release 1.2's routed block changed by a second functional ECO (plan, section Functional ECO:
+scheduler pick), signed off with ``signoff/che_eco2.toml``. It is the release for the chip. What changes:
+
+- Behaviour. A waiting slot is either dropped and counted or dispatched, never both. In releases 1.1 and 1.2 a
+  ``CTX_B_LO`` write that cleared a user's enable, or a loss of the frame position, in the cycle of that user's pick
+  sent the slot's packet and also counted it in ``DROP_COUNT`` or ``INCOMPLETE_COUNT``. Software that reconciled
+  packets against the counters could see one slot twice. A pick now waits one cycle after any such event.
+- Register map, packet format, tap port timing, array hold (643 cycles), 112 users a slot and latency (1,155
+  cycles). Unchanged.
+- Ports, pins, pin order, outline, abstract, clock tree and scan chains. Unchanged: the ``[frozen]`` check keeps
+  them, and no flop is added, so the tester's patterns of release 1.2 (``build/che_eco1/scan_chains.tsv``) still
+  apply; ``build/che_eco2/scan_chains.tsv`` is the same table.
+- Masks. Again an all-layer change of the standard cells and their nets on Metal1 to Metal5. The chip takes the
+  ECO's GDS whole (``build/che_eco2/eco2_final.gds``), and ``make eco2-views`` writes its views into
+  ``build/che_eco2/views/``.
+- Decoupling. Like releases 1.1 and 1.2, the block has no decap cells (section Power).
+
+Run r17 signed release 1.3 off: setup +0.034309 ns, fast hold +0.034004 ns, ``clk`` skew 0.565 ns (0.562 ns in
+release 1.2), 74.79 mW on the workload and 0.197% static drop, and its views read back at slow, typ and fast
+(``runs/r17_scheduler_pick.rst``).
+
 Open items
 ----------
 

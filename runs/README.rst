@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow; the records beside this file give the tool's lines, the diagnosis and the fix.
 ``signoff.csv`` is generated: ``signoff run signoff/che.toml --record`` wrote its ``che`` rows in the sign-off of run
 r14 (SIGNOFF PASS), and ``signoff run signoff/che_eco1.toml --record`` its ``che_eco1`` rows in run r15 (SIGNOFF
-PASS). Run r16 recorded both again, and no row changed.
+PASS). Run r16 recorded both again, and no row changed. Run r17 recorded all three and added the ``che_eco2``
+rows of ``signoff run signoff/che_eco2.toml --record`` (SIGNOFF PASS).
 Slack is ``func`` setup at the slow corner with 5% OCV and 0.26 ns uncertainty, ideal clocks before the tree.
 Hold, overflow and DRC are not measured before routing (``-``).
 
@@ -170,6 +171,17 @@ Hold, overflow and DRC are not measured before routing (``-``).
      - 0
      - 0 routing violations; sign-off DRC (0), LVS, antenna and routing passed on both
      - as r15
+   * - r17
+     - release 1.1 from an empty build folder at 72104bb, release 1.2's stage at bc7e875, release 1.3's stage
+       (scheduler pick ECO) at cc8694e
+     - sign-off PASS on ``signoff/che.toml``, ``che_eco1.toml`` and ``che_eco2.toml``, every own check PASS on all
+       three, as separate commands; release 1.2's layout equal to r16's byte for byte
+     - +0.034 at sign-off on all three
+     - 0 on all three
+     - +0.034 fast at sign-off on all three
+     - 0
+     - 0 routing violations; sign-off DRC (0), LVS, antenna and routing passed on all three
+     - 71,504 logic cells on release 1.3 (340 added, 127 removed)
 
 The bench figures of the frozen RTL come from the whole sign-off of run r14 (the RTL of commit 255c48d, as in r08
 to r13): array hold 643 cycles, 112 users a slot, latency 1,155 cycles, C = 4, mutants 29 of 30 and 19 of 20,
