@@ -26,14 +26,14 @@ eco1-check-axi:
 	       echo "axi_multicycle: FAIL, log in $(ECO1_AXI_FORMAL).log"; exit 1; }
 
 eco1-check-reset: setup
-	$(PYTHON) flow/four_state_reset.py --design $(ECO1_JSON) --setup $(SETUP_DIR) --work $(ECO1)/four_state_reset
+	$(call eco_check_reset,$(ECO1_JSON),$(ECO1)/four_state_reset)
 
 # The chain table is the one that the ECO stage wrote with the new flops in their chains.
 eco1-check-scan:
-	$(PYTHON) flow/scan_shift.py --odb $(ECO1_ODB) --chains $(ECO1)/scan_chains.tsv --work $(ECO1)/scan_shift
+	$(call eco_check_scan,$(ECO1_ODB),$(ECO1)/scan_chains.tsv,$(ECO1)/scan_shift)
 
 eco1-check-cells: setup
-	$(OPENROAD) -python -exit flow/check_cells.py $(ECO1_ODB) $(SETUP_DIR) 2>&1 | grep "^cell_lists:"
+	$(call eco_check_cells,$(ECO1_ODB))
 
 # Insertion delay and skew of clk with the new flops among the sinks, on the ECO's own extraction at the slow
 # corner's capacitance. Release 1.1's figures are those of check-clock in make signoff, on its final database.

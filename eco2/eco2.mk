@@ -108,6 +108,21 @@ define eco_views_check
 	@grep -h "^views_readback: \(PASS\|FAIL\)" $(addprefix $(4)/views_readback_,$(addsuffix .log,$(VIEW_CORNERS)))
 endef
 
+# $(1) the design file, $(2) the work folder
+define eco_check_reset
+	$(PYTHON) flow/four_state_reset.py --design $(1) --setup $(SETUP_DIR) --work $(2)
+endef
+
+# $(1) database, $(2) chain table, $(3) work folder
+define eco_check_scan
+	$(PYTHON) flow/scan_shift.py --odb $(1) --chains $(2) --work $(3)
+endef
+
+# $(1) database
+define eco_check_cells
+	$(OPENROAD) -python -exit flow/check_cells.py $(1) $(SETUP_DIR) 2>&1 | grep "^cell_lists:"
+endef
+
 # $(1) the target's name, $(2) its checks. A failed check does not stop the others; the target fails at the end if
 # any did.
 define eco_own_checks
@@ -141,14 +156,14 @@ eco2-check-axi:
 	$(call eco_check_axi,$(ECO2_SRC),$(ECO2)/formal/axi_multicycle)
 
 eco2-check-reset: setup
-	$(PYTHON) flow/four_state_reset.py --design $(ECO2_JSON) --setup $(SETUP_DIR) --work $(ECO2)/four_state_reset
+	$(call eco_check_reset,$(ECO2_JSON),$(ECO2)/four_state_reset)
 
 # The chain table is the one that the ECO stage wrote, release 1.2's chains unchanged.
 eco2-check-scan:
-	$(PYTHON) flow/scan_shift.py --odb $(ECO2_ODB) --chains $(ECO2)/scan_chains.tsv --work $(ECO2)/scan_shift
+	$(call eco_check_scan,$(ECO2_ODB),$(ECO2)/scan_chains.tsv,$(ECO2)/scan_shift)
 
 eco2-check-cells: setup
-	$(OPENROAD) -python -exit flow/check_cells.py $(ECO2_ODB) $(SETUP_DIR) 2>&1 | grep "^cell_lists:"
+	$(call eco_check_cells,$(ECO2_ODB))
 
 eco2-check-clock:
 	$(call eco_check_clock,$(ECO2_ODB),$(ECO2_CLOCK_SPEF),$(ECO2_LOGS))
