@@ -21,8 +21,8 @@ pick). Each release has its sign-off configuration: `signoff/che.toml`, `signoff
 The figures come from run r17 (`runs/r17_scheduler_pick.rst`), built from an empty build folder at commits 72104bb
 (release 1.1's stages) and bc7e875 (release 1.2's stage), with release 1.3's stage at cc8694e. Its steps ran as
 separate commands with the arguments of `make signoff`'s recipe, not as one `make signoff`. Release 1.2's layout
-came out byte for byte as in run r16 (the same patch list and final DEF). Commits after cc8694e change documents
-only.
+came out byte for byte as in run r16 (the same patch list and final DEF). Commits after cc8694e change documents, and the own checks' make recipes into shared
+macros that give the same commands.
 
 ![the ECO's cells: added red, new flops black, removed blue, on release 1.1's placement](runs/r15_eco1_cells.png)
 
